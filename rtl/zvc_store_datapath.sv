@@ -1,0 +1,241 @@
+// Store pipeline that turns the two beats of a line into its stored image and size code.
+module zvc_store_datapath
+  import zvc_pkg::*;
+#(
+  parameter int SIDE_W = 1
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 in_valid,
+  input  logic                 in_last,
+  input  logic [DATA_W-1:0]    in_data,
+  input  logic [SIDE_W-1:0]    in_side,
+
+  output logic                 out_valid,
+  output logic [3:0]           out_code,
+  output logic [LINE_BITS-1:0] out_data,
+  output logic [SIDE_W-1:0]    out_side
+);
+
+  localparam int SHIFT_W = $clog2(LANES);
+  localparam int LINE_CHUNKS = VALUES / LANES;
+  localparam int BEAT_CHUNKS = HALF_VALUES / LANES;
+  localparam int CHUNK_W = $clog2(LINE_CHUNKS);
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 2 + BEAT_CHUNKS;
+  /* verilator lint_on UNUSEDPARAM */
+
+  // ZERO DETECT
+  logic [HALF_VALUES-1:0] beat_nonzero;
+
+  zvc_zero_detect u_zero_detect (
+    .values  (in_data),
+    .nonzero (beat_nonzero)
+  );
+
+  // CHUNK SELECT
+  // At 16 lanes the upper chunk of a beat follows one cycle later. The control leaves a gap
+  // of at least one cycle between beats, so the two never meet.
+  logic                   chunk_valid;
+  logic [CHUNK_W-1:0]     chunk_index;
+  logic [LANES-1:0][15:0] chunk_values;
+  logic [LANES-1:0]       chunk_nonzero;
+  logic [SHIFT_W:0]       chunk_count;
+  logic [5:0]             beat_total;   // nonzero values of the beat in the compaction stage
+
+  if (BEAT_CHUNKS == 1) begin : g_whole_beat
+    assign chunk_valid = in_valid;
+    assign chunk_index = in_last;
+    assign chunk_values = in_data;
+    assign chunk_nonzero = beat_nonzero;
+  end else begin : g_split_beat
+    logic                   upper_valid;
+    logic                   upper_last;
+    logic [LANES-1:0][15:0] upper_values;
+    logic [LANES-1:0]       upper_nonzero;
+    logic [5:0]             beat_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upper_valid <= 1'b0;
+      end else begin
+        upper_valid <= in_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      upper_last <= in_last;
+      upper_values <= in_data[DATA_W-1 -: LANES*16];
+      upper_nonzero <= beat_nonzero[HALF_VALUES-1 -: LANES];
+    end
+
+    // The upper chunk takes the compaction stage in the cycle after its beat.
+    assert property (@(posedge clk) disable iff (!rst_n) in_valid |=> !in_valid);
+
+    assign chunk_valid = in_valid || upper_valid;
+    assign chunk_index = in_valid ? {in_last, 1'b0} : {upper_last, 1'b1};
+    assign chunk_values = in_valid ? in_data[LANES*16-1:0] : upper_values;
+    assign chunk_nonzero = in_valid ? beat_nonzero[LANES-1:0] : upper_nonzero;
+
+    always_comb begin
+      beat_count = '0;
+      for (int lane = 0; lane < HALF_VALUES; lane++) begin
+        beat_count = beat_count + 6'(beat_nonzero[lane]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        beat_total <= beat_count;
+      end
+    end
+  end
+
+  // PREFIX SUM
+  logic [LANES-1:0][SHIFT_W-1:0] chunk_shift;
+
+  zvc_prefix_sum u_prefix_sum (
+    .nonzero (chunk_nonzero),
+    .shift   (chunk_shift),
+    .count   (chunk_count)
+  );
+
+  // COMPACTION STAGE REGISTERS
+  logic                          compact_valid;
+  logic [CHUNK_W-1:0]            compact_index;
+  logic [LANES-1:0][15:0]        compact_values;
+  logic [LANES-1:0][SHIFT_W-1:0] compact_shift;
+  logic [LANES-1:0]              compact_nonzero;
+  logic [SHIFT_W:0]              compact_count;
+  logic [SIDE_W-1:0]             compact_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compact_valid <= 1'b0;
+    end else begin
+      compact_valid <= chunk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    compact_index <= chunk_index;
+    compact_values <= chunk_values;
+    compact_shift <= chunk_shift;
+    compact_nonzero <= chunk_nonzero;
+    compact_count <= chunk_count;
+    compact_side <= in_side;
+  end
+
+  if (BEAT_CHUNKS == 1) begin : g_beat_total
+    assign beat_total = 6'(compact_count);
+  end
+
+  // COMPACTOR
+  logic [LANES-1:0][15:0] packed_values;
+
+  zvc_compactor u_compactor (
+    .values        (compact_values),
+    .shift         (compact_shift),
+    .packed_values (packed_values)
+  );
+
+  // LINE POSITIONS
+  // Packed values go behind the 4-slot bitmap, those of the second beat after the first's.
+  logic                 second_beat;
+  logic                 first_of_beat;
+  logic [5:0]           first_total;    // nonzero values of the first beat
+  logic [5:0]           beat_before;    // nonzero values of earlier chunks of this beat
+  logic [5:0]           chunk_before;
+  logic [6:0]           slot_start;
+  logic [6:0]           slot_end;
+  logic [6:0]           line_count;
+
+  assign second_beat = compact_index >= CHUNK_W'(BEAT_CHUNKS);
+  assign first_of_beat = (int'(compact_index) % BEAT_CHUNKS) == 0;
+  assign chunk_before = first_of_beat ? 6'd0 : beat_before;
+  assign slot_start = 7'd4 + (second_beat ? 7'(first_total) : 7'd0) + 7'(chunk_before);
+  assign slot_end = slot_start + 7'(compact_count);
+  assign line_count = 7'(first_total) + 7'(beat_total);
+
+  always_ff @(posedge clk) begin
+    if (compact_valid) begin
+      beat_before <= chunk_before + 6'(compact_count);
+      if (compact_index == '0) begin
+        first_total <= beat_total;
+      end
+    end
+  end
+
+  // PLACEMENT STAGE REGISTERS
+  logic                   place_valid;
+  logic [CHUNK_W-1:0]     place_index;
+  logic [LANES-1:0][15:0] place_values;
+  logic [LANES-1:0][15:0] place_received;
+  logic [LANES-1:0]       place_nonzero;
+  logic [6:0]             place_start;
+  logic [6:0]             place_end;
+  logic [6:0]             place_count;
+  logic [SIDE_W-1:0]      place_side;
+  logic [SIDE_W-1:0]      line_side;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      place_valid <= 1'b0;
+    end else begin
+      place_valid <= compact_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    place_index <= compact_index;
+    place_values <= packed_values;
+    place_received <= compact_values;
+    place_nonzero <= compact_nonzero;
+    place_start <= slot_start;
+    place_end <= slot_end;
+    place_count <= line_count;
+    place_side <= compact_side;
+    if (place_valid && place_index == '0) begin
+      line_side <= place_side;
+    end
+  end
+
+  // LINE ASSEMBLY
+  logic [LANES-1:0][15:0] rotated;
+
+  zvc_line_assembly u_line_assembly (
+    .packed_values (place_values),
+    .offset        (place_start[SHIFT_W-1:0]),
+    .rotated       (rotated)
+  );
+
+  // SECTOR PACKER
+  zvc_sector_packer u_sector_packer (
+    .clk         (clk),
+    .valid       (place_valid),
+    .index       (place_index),
+    .slot_start  (place_start),
+    .slot_end    (place_end),
+    .line_count  (place_count),
+    .rotated     (rotated),
+    .received    (place_received),
+    .nonzero     (place_nonzero),
+    .line        (out_data),
+    .code        (out_code)
+  );
+
+  // OUTPUT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= place_valid && place_index == CHUNK_W'(LINE_CHUNKS - 1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_side <= line_side;
+  end
+
+endmodule
