@@ -424,8 +424,11 @@ on all 24 macros, records a fail bit for each, and then initializes the table. S
 then accept requests again as their ENABLE bits say. Because the codes are lost, every
 line reads as RAW afterwards, as it does after a core reset.
 
-The two requests are taken one at a time. A second request while one is pending or
-running is ignored, and its bit still reads 1.
+The two operations run one at a time. A request of either while one is pending or
+running is ignored, and the bit of the ignored operation reads 0. If both bits are
+written in one access, BIST is taken. BIST_BUSY is 1 while the march runs, and the
+table initialization that follows it shows only in CTRL.BIST_START, because register
+accesses wait while the table is initialized.
 
 A read of the table through TABLE_INDEX can meet updates of the same word. It returns
 the code that the line had at some cycle between the write of TABLE_INDEX and the

@@ -40,8 +40,12 @@ A request at the head of a port register moves on (is admitted) when:
   flight,
 - the other port register holds no older request of the same line (a store and a load
   that arrived in the same cycle count the load as older),
-- the slice is enabled, and the resources it needs are free: a reorder buffer slot for a
-  load, a tracker entry and space in the write path for a store.
+- the resources it needs are free: a reorder buffer slot for a load, a tracker entry and
+  space in the write path for a store.
+
+The enable gates only ``ready``. A request already taken into a port register is
+admitted when its line and resources allow, disabled or not, so a disabled slice always
+drains to idle.
 
 Entries made at admission are searched from the next cycle on. The second beat of a
 store is never held by ordering, only by space. The architecture's ordering rules and the
@@ -264,7 +268,10 @@ Top
    * - ``zvc_top``
      - four slices, clock muxes, reset synchronizers, scan port routing
    * - ``zvc_table``
-     - crossbar queues, eight bank pipelines, initialization, register read port
+     - crossbar, eight bank pipelines, initialization, register read port
+   * - ``zvc_table_queue``
+     - queue of one slice port (four requests) with a response slot reserved for each
+       request taken, so that a response that the slice cannot refuse always has room
    * - ``zvc_bank``
      - arbitrate, read, merge with forwarding, write back
    * - ``zvc_table_ram``
