@@ -1,0 +1,109 @@
+PNR_THREADS ?= 4
+PNR_SEED ?= 1
+export PNR_THREADS PNR_SEED
+
+include tools/tools.mk
+include tools/pnr.mk
+-include model/model.mk
+
+zvc_slice_DIR ?= build/zvc_slice
+zvc_top_DIR ?= build/zvc_top
+zvc_slice_SDC := constraints/zvc_slice_func.sdc
+zvc_top_SDC := constraints/zvc_top_func.sdc
+COMMON_TCL := $(wildcard flow/common/*.tcl) tools/pnr_stage.tcl tools/pnr.mk
+
+.PHONY: all synth floorplan scan-swap pdn place picture ci-flow check-floorplan ci FORCE
+all: place
+
+# CONTENT STAMPS
+# build/ outlives the checkout, so stages follow the content of their inputs, not their dates. A
+# stamp holds the sums of a stage's inputs and settings, and is rewritten only when they change.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "seed $(PNR_SEED)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# STAGES OF ONE LEVEL
+# $(call level_stages,LEVEL,VIEWS): VIEWS are read by every stage
+define level_stages
+$(1)_SETTINGS := flow/$(1)/config.tcl $$(COMMON_TCL) $$($(1)_SDC) $(2)
+
+$$($(1)_DIR)/2_floorplan.sum: $$($(1)_DIR)/synth.v flow/$(1)/floorplan.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/2_floorplan.sum
+	$$(call pnr_stage,$(1),floorplan)
+
+$$($(1)_DIR)/2_scan.sum: $$($(1)_DIR)/2_floorplan.odb flow/$(1)/scan_swap.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+$$($(1)_DIR)/2_scan.odb: $$($(1)_DIR)/2_scan.sum
+	$$(call pnr_stage,$(1),scan_swap)
+
+$$($(1)_DIR)/2_pdn.sum: $$($(1)_DIR)/2_scan.odb flow/$(1)/pdn.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+$$($(1)_DIR)/2_pdn.odb: $$($(1)_DIR)/2_pdn.sum
+	$$(call pnr_stage,$(1),pdn)
+
+$$($(1)_DIR)/3_place.sum: $$($(1)_DIR)/2_pdn.odb flow/$(1)/place.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/3_place.sum
+	$$(call pnr_stage,$(1),place)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan-swap $(1)-pdn $(1)-place
+$(1)-synth: $$($(1)_DIR)/synth.v
+$(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(1)-scan-swap: $$($(1)_DIR)/2_scan.odb
+$(1)-pdn: $$($(1)_DIR)/2_pdn.odb
+$(1)-place: $$($(1)_DIR)/3_place.odb
+endef
+
+$(eval $(call level_stages,zvc_slice,))
+$(eval $(call level_stages,zvc_top,$(zvc_slice_DIR)/zvc_slice.lef $(zvc_slice_DIR)/zvc_slice_slow.lib))
+
+# SLICE VIEWS FOR THE TOP
+$(zvc_slice_DIR)/abstract.sum: $(zvc_slice_DIR)/3_place.odb flow/zvc_slice/abstract.tcl $(zvc_slice_SETTINGS) FORCE
+	$(stamp)
+$(zvc_slice_DIR)/zvc_slice.lef: $(zvc_slice_DIR)/abstract.sum
+	$(call pnr_stage,zvc_slice,abstract)
+$(zvc_slice_DIR)/zvc_slice_slow.lib: $(zvc_slice_DIR)/zvc_slice.lef
+
+.PHONY: zvc_slice-abstract
+zvc_slice-abstract: $(zvc_slice_DIR)/zvc_slice.lef
+
+synth: zvc_slice-synth zvc_top-synth
+floorplan: zvc_slice-floorplan zvc_top-floorplan
+scan-swap: zvc_slice-scan-swap zvc_top-scan-swap
+pdn: zvc_slice-pdn zvc_top-pdn
+place: zvc_slice-place zvc_top-place
+
+# CHECKS
+check-floorplan: $(zvc_slice_DIR)/3_place.odb
+	$(call pnr_script,zvc_slice,scripts/check_floorplan.tcl)
+
+ci-flow: zvc_slice-place
+
+# CI
+# The slice is placed and checked, and its placed netlist proved against the RTL. The top is held to
+# its constraints on the synthesized netlist only.
+ci: ci-flow check-floorplan
+	signoff run signoff/zvc_slice.toml --only lock,design,bench
+	signoff run signoff/zvc_top.toml --only lock,design,bench
+	signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def
+	signoff run signoff/zvc_top.toml --early $(zvc_top_DIR)/synth.v
+	$(MAKE) eqcheck-zvc_slice EQCHECK_NETLIST=$(zvc_slice_DIR)/3_place.v
+
+# PICTURES
+# OpenROAD draws the placed DEF, since it cannot read the placer's own database. Cells show only at
+# about 0.15 um a pixel, so a picture is drawn large and then reduced to 600 pixels and 16 colours.
+# $(call draw_picture,EXTRA_LEFS)
+define draw_picture
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/3_place.def PICTURE_PNG=$(abspath $(@D)/logs/picture.png) \
+	  PICTURE_LEFS="$(1)" openroad -no_splash -exit scripts/layout_picture.tcl > $(@D)/logs/picture.log 2>&1
+	convert $(@D)/logs/picture.png -resize 600x -colors 16 -strip $@
+endef
+
+picture: $(zvc_slice_DIR)/zvc_slice.png $(zvc_top_DIR)/zvc_top.png
+$(zvc_slice_DIR)/zvc_slice.png: $(zvc_slice_DIR)/3_place.odb scripts/layout_picture.tcl
+	$(call draw_picture,)
+$(zvc_top_DIR)/zvc_top.png: $(zvc_top_DIR)/3_place.odb scripts/layout_picture.tcl
+	$(call draw_picture,$(abspath $(zvc_slice_DIR)/zvc_slice.lef))
