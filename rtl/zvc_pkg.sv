@@ -2,7 +2,7 @@
 package zvc_pkg;
 
   // SIZING
-  parameter int LANES = 32;            // BF16 values through the compactor and expander each cycle
+  parameter int LANES = 16;            // set from the first synthesis: 64,145 cells a slice against 74,073 at 32
   parameter int VALUES = 64;           // values in a line
   parameter int HALF_VALUES = 32;      // values in one 512-bit beat
   parameter int DATA_W = 512;
