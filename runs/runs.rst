@@ -1,0 +1,54 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at the slow corner in func mode with ideal
+clocks before the clock tree, and overflow is that of a trial global route. Stages not
+reached are left empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - slice
+     - 32 and 16 lanes
+     - synthesis
+     - -190 (32), -149 (16)
+     - -51.4, -94.1
+     -
+     -
+     -
+     - 16,984 (32), 15,820 (16)
+     - First synthesis of the slice
+   * - place-1
+     - slice
+     - 32 lanes
+     - placement
+     - -157.7
+     - -170.0
+     -
+     - 0
+     -
+     - 19,265 cells and macros
+     - First placement of both levels
+   * - place-1
+     - top
+     - 32 lanes
+     - placement
+     - -459.8
+     - -437.6
+     -
+     - 0
+     -
+     - 173,533 cells and slices
+     - First placement of both levels
