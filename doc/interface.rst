@@ -271,8 +271,9 @@ The top keeps a 4-bit code for every line of every slice, 32,768 codes in eight 
 ``{s, k[12:7]}`` and nibble ``k[6:3]``.
 
 A store's update is a read-modify-write of its word, and a load's lookup a read.
-Forwarding inside each bank makes every update and lookup see all earlier updates of the
-word, so the order of table accesses of one slice is that of the slice's requests.
+Forwarding inside each bank makes every request see all earlier updates of its word from
+the same port. Lookups and updates of one slice are not ordered against each other in the
+table, and need not be, because a slice keeps at most one request of a line in flight.
 Slices never share a word.
 
 The table is initialized to RAW (all words zero) after every core reset, after a table

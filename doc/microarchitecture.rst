@@ -236,8 +236,7 @@ Each slice has two table ports, both valid/ready with registered ``ready`` from 
   for each lookup, in any order, and cannot be refused.
 - Update: ``tbl_up_valid``, ``tbl_up_ready``, ``tbl_up_line``, ``tbl_up_code``,
   ``tbl_up_tag`` (the tracker entry). The acknowledgement ``tbl_up_ack``,
-  ``tbl_up_ack_tag`` comes once for each update, after the word is written or forwarded,
-  in any order.
+  ``tbl_up_ack_tag`` comes once for each update, at its write-back, in any order.
 
 The top holds a short queue for each of the eight ports. A bank takes requests with
 round-robin over the queues, and a queue may issue past a head that waits for a busy
