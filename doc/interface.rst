@@ -348,7 +348,7 @@ either completes after it.
      - STATUS
      - [3:0] IDLE, [8] INIT_BUSY, [9] BIST_BUSY, [10] BIST_DONE
      - RO
-     - 0
+     - ``0xF``
      - IDLE bit s is 1 when slice s holds no request. BIST_DONE is set when BIST ends and
        cleared when it starts.
    * - ``0x08``
@@ -402,7 +402,8 @@ either completes after it.
 
 BASE registers may be changed only while their slice is disabled and idle. The slice
 takes BASE when it accepts a request, so a change at another time leaves the address of
-requests near it undefined.
+requests near it undefined. The table keeps the codes of lines stored at the old base, so
+software clears the table, or stores every line again, after moving a base.
 
 Enabling and disabling a slice
 ------------------------------
@@ -452,7 +453,8 @@ Reset of one domain alone
        initialization has ended; one that was performed just before the reset may be
        performed a second time.
    * - ``rst_cfg_n`` alone
-     - ``reg_ack`` and ``reg_rdata`` go low. An access in progress may or may not be
+     - ``reg_ack`` goes low at the edge at which the reset is taken and ``reg_rdata`` one
+       edge later. An access in progress may or may not be
        performed; the requester must start it again. The core domain is not disturbed:
        slices, table and register contents keep their state.
 
