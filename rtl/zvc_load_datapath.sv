@@ -90,7 +90,7 @@ module zvc_load_datapath
   end
 
   // A line reads the line register for LINE_CHUNKS cycles, so the next may not come earlier.
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && later_valid));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && later_valid));
 
   // CHUNK COUNT
   logic                          chunk_valid;
@@ -102,29 +102,44 @@ module zvc_load_datapath
   logic [SIDE_W-1:0]             chunk_side;
 
   // The selects use later_valid, a local register that is never high together with in_valid,
-  // to keep the input handshake off the path into the prefix sum.
+  // to keep the input handshake off the path into the prefix sum. Chunk 0 and the later chunks
+  // have a prefix sum each, and the select follows them.
+  logic [LANES-1:0]              first_nonzero;
+  logic [LANES-1:0][SHIFT_W-1:0] first_shift;
+  logic [SHIFT_W:0]              first_count;
+  logic [LANES-1:0][SHIFT_W-1:0] later_shift;
+  logic [SHIFT_W:0]              later_count;
+
   assign chunk_valid = in_valid || later_valid;
   assign chunk_side = later_valid ? line_side : in_side;
   assign chunk_index = later_valid ? later_index : '0;
   assign chunk_start = later_valid ? later_start : (in_packed ? 6'(BITMAP_SLOTS) : 6'd0);
 
   always_comb begin
-    if (later_valid) begin
-      chunk_nonzero = later_nonzero;
-    end else if (in_zero) begin
-      chunk_nonzero = '0;
+    if (in_zero) begin
+      first_nonzero = '0;
     end else if (in_packed) begin
-      chunk_nonzero = in_data[LANES-1:0];
+      first_nonzero = in_data[LANES-1:0];
     end else begin
-      chunk_nonzero = '1;
+      first_nonzero = '1;
     end
   end
 
-  zvc_prefix_sum u_prefix_sum (
-    .nonzero (chunk_nonzero),
-    .shift   (chunk_shift),
-    .count   (chunk_count)
+  zvc_prefix_sum u_first_sum (
+    .nonzero (first_nonzero),
+    .shift   (first_shift),
+    .count   (first_count)
   );
+
+  zvc_prefix_sum u_later_sum (
+    .nonzero (later_nonzero),
+    .shift   (later_shift),
+    .count   (later_count)
+  );
+
+  assign chunk_nonzero = later_valid ? later_nonzero : first_nonzero;
+  assign chunk_shift = later_valid ? later_shift : first_shift;
+  assign chunk_count = later_valid ? later_count : first_count;
 
   always_ff @(posedge clk) begin
     later_start <= chunk_start + 6'(chunk_count);
@@ -134,14 +149,15 @@ module zvc_load_datapath
   logic                          steer_valid;
   logic [CHUNK_W-1:0]            steer_index;
   logic [LANES-1:0]              steer_nonzero;
-  logic [5:0]                    steer_start;
   logic [LANES-1:0][SHIFT_W-1:0] steer_shift;
   logic [SIDE_W-1:0]             steer_side;
-  logic [VALUES-1:0][15:0]       steer_line;
+  logic [LANES-1:0][15:0]        aligned_values;
 
   // A chunk counted ahead reads the line register, which still holds its line when the next
   // one arrives.
   if (COUNT_AHEAD) begin : g_count_ahead
+    logic [5:0] steer_start;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         steer_valid <= 1'b0;
@@ -158,26 +174,33 @@ module zvc_load_datapath
       steer_side <= chunk_side;
     end
 
-    assign steer_line = line_slots;
+    zvc_sector_aligner u_sector_aligner (
+      .line   (line_slots),
+      .start  (steer_start),
+      .values (aligned_values)
+    );
   end else begin : g_count_here
+    logic [LANES-1:0][15:0] first_values;
+    logic [LANES-1:0][15:0] later_values;
+
     assign steer_valid = chunk_valid;
     assign steer_index = chunk_index;
     assign steer_nonzero = chunk_nonzero;
-    assign steer_start = chunk_start;
     assign steer_shift = chunk_shift;
     assign steer_side = chunk_side;
-    // Chunk 0 is aligned in the cycle it arrives, from the register's input.
-    assign steer_line = line_next;
+
+    // Chunk 0 is aligned in the cycle it arrives, from the input. It starts at slot 0, or at
+    // slot 4 behind the bitmap, so a two-way select does. Later chunks come from the register.
+    assign first_values = in_packed ? in_data[16*BITMAP_SLOTS +: 16*LANES] : in_data[16*LANES-1:0];
+
+    zvc_sector_aligner u_sector_aligner (
+      .line   (line_slots),
+      .start  (later_start),
+      .values (later_values)
+    );
+
+    assign aligned_values = later_valid ? later_values : first_values;
   end
-
-  // SECTOR ALIGNER
-  logic [LANES-1:0][15:0] aligned_values;
-
-  zvc_sector_aligner u_sector_aligner (
-    .line   (steer_line),
-    .start  (steer_start),
-    .values (aligned_values)
-  );
 
   // EXPANDER MASKS
   logic [SHIFT_W-1:0][LANES-1:0] steer_moves;

@@ -39,8 +39,8 @@ module zvc_rob
   output logic [3:0]            bist_fail
 );
 
-  // Three beats a pair keep R at full rate with up to five lines open at once.
-  localparam int DEPTH = 3;
+  // Two beats a pair keep R at full rate while the beats of a line arrive in turn.
+  localparam int DEPTH = 2;
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic                    read_cycle;                // write and read cycles alternate
@@ -72,6 +72,13 @@ module zvc_rob
 
   logic [3:0]              sector_ce;
   logic [SLOT_W-1:0]       sector_addr [4];
+
+  logic                    test_run;
+  logic                    test_we;
+  logic                    test_re;
+  logic [SLOT_W-1:0]       test_addr;
+  logic                    test_data;
+  logic                    test_clear;
 
   // CYCLE PHASE
   always_ff @(posedge clk) begin
@@ -130,12 +137,14 @@ module zvc_rob
     end
   end
 
-  // The tail entry takes every beat of its pair. A bypassed beat leaves the tail where it is,
-  // so its copy there is never read, and the enable stays off the phase and count logic.
+  // The tail entries of both pairs take every beat, which keeps the beat number, the phase and
+  // the counts off the data enables. A copy that is not pushed is never read. The tail entry is
+  // free whenever a beat is taken, except in a write cycle with a full buffer, where it is the
+  // head that leaves at the same edge.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (beat_in[p] && tail[p][i]) begin
+        if (wr_valid && wr_ready && tail[p][i]) begin
           hold_data[p][i] <= wr_data;
           hold_slot[p][i] <= wr_slot;
         end
@@ -200,6 +209,28 @@ module zvc_rob
   assign rd_out_valid = out_valid[1];
   assign rd_out_side = out_side[1];
 
+  // BIST COMMAND REGISTERS
+  // The BIST select fans out to every macro input mux, so it starts at a flop here. The commands
+  // move one cycle later together, and a mismatch is still flagged within four cycles.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_run <= 1'b0;
+      test_we <= 1'b0;
+      test_re <= 1'b0;
+      test_clear <= 1'b0;
+    end else begin
+      test_run <= bist_run;
+      test_we <= bist_we;
+      test_re <= bist_re;
+      test_clear <= bist_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_addr <= bist_addr;
+    test_data <= bist_data;
+  end
+
   // SECTOR MACROS
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -216,12 +247,12 @@ module zvc_rob
     .addr       (sector_addr[0]),
     .wdata      (write_data[0][SECTOR_W-1:0]),
     .rdata      (rd_out_data[SECTOR_W-1:0]),
-    .bist_run   (bist_run),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_clear (bist_clear),
+    .bist_run   (test_run),
+    .bist_we    (test_we),
+    .bist_re    (test_re),
+    .bist_addr  (test_addr),
+    .bist_data  (test_data),
+    .bist_clear (test_clear),
     .bist_fail  (bist_fail[0])
   );
 
@@ -233,12 +264,12 @@ module zvc_rob
     .addr       (sector_addr[1]),
     .wdata      (write_data[0][2*SECTOR_W-1:SECTOR_W]),
     .rdata      (rd_out_data[2*SECTOR_W-1:SECTOR_W]),
-    .bist_run   (bist_run),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_clear (bist_clear),
+    .bist_run   (test_run),
+    .bist_we    (test_we),
+    .bist_re    (test_re),
+    .bist_addr  (test_addr),
+    .bist_data  (test_data),
+    .bist_clear (test_clear),
     .bist_fail  (bist_fail[1])
   );
 
@@ -250,12 +281,12 @@ module zvc_rob
     .addr       (sector_addr[2]),
     .wdata      (write_data[1][SECTOR_W-1:0]),
     .rdata      (rd_out_data[3*SECTOR_W-1:2*SECTOR_W]),
-    .bist_run   (bist_run),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_clear (bist_clear),
+    .bist_run   (test_run),
+    .bist_we    (test_we),
+    .bist_re    (test_re),
+    .bist_addr  (test_addr),
+    .bist_data  (test_data),
+    .bist_clear (test_clear),
     .bist_fail  (bist_fail[2])
   );
 
@@ -267,12 +298,12 @@ module zvc_rob
     .addr       (sector_addr[3]),
     .wdata      (write_data[1][2*SECTOR_W-1:SECTOR_W]),
     .rdata      (rd_out_data[4*SECTOR_W-1:3*SECTOR_W]),
-    .bist_run   (bist_run),
-    .bist_we    (bist_we),
-    .bist_re    (bist_re),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_clear (bist_clear),
+    .bist_run   (test_run),
+    .bist_we    (test_we),
+    .bist_re    (test_re),
+    .bist_addr  (test_addr),
+    .bist_data  (test_data),
+    .bist_clear (test_clear),
     .bist_fail  (bist_fail[3])
   );
 

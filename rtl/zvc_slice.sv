@@ -109,6 +109,16 @@ module zvc_slice
   localparam int ROB_SIDE_W = 4 + LINE_W + SLOT_W;
   localparam int LOAD_SIDE_W = LINE_W + SLOT_W;
 
+  // RESET AND HANDSHAKE OUTPUTS
+  logic                   slice_rst_n;
+  logic                   st_ready;
+  logic                   ldreq_ready;
+  logic                   ld_valid;
+  logic                   awvalid;
+  logic                   wvalid;
+  logic                   arvalid;
+  logic                   rready;
+
   // ADMISSION
   logic                   enable;
   logic [AXI_ADDR_W-8:0]  base;
@@ -170,16 +180,33 @@ module zvc_slice
   logic                   output_idle;
   logic                   rob_idle;
 
+  // RESET
+  // The slice's flops take the reset one edge after rst_n, which then drives only the gates below
+  // and stays off the reset tree. The handshake outputs still drop and rise at the edges at which
+  // the top takes and releases the reset.
+  always_ff @(posedge clk) begin
+    slice_rst_n <= rst_n;
+  end
+
+  assign npu_st_ready = rst_n & st_ready;
+  assign npu_ldreq_ready = rst_n & ldreq_ready;
+  assign npu_ld_valid = rst_n & ld_valid;
+  assign axi_awvalid = rst_n & awvalid;
+  assign axi_wvalid = rst_n & wvalid;
+  assign axi_bready = rst_n;
+  assign axi_arvalid = rst_n & arvalid;
+  assign axi_rready = rst_n & rready;
+
   // PORTS AND ADMISSION
   zvc_slice_admit u_admit (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (slice_rst_n),
     .cfg_enable      (cfg_enable),
     .cfg_base        (cfg_base),
     .enable          (enable),
     .base            (base),
     .npu_ldreq_valid (npu_ldreq_valid),
-    .npu_ldreq_ready (npu_ldreq_ready),
+    .npu_ldreq_ready (ldreq_ready),
     .npu_ldreq_line  (npu_ldreq_line),
     .store_valid     (store_valid),
     .store_line      (store_line),
@@ -201,9 +228,9 @@ module zvc_slice
 
   zvc_slice_store_port u_store_port (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slice_rst_n),
     .npu_st_valid (npu_st_valid),
-    .npu_st_ready (npu_st_ready),
+    .npu_st_ready (st_ready),
     .npu_st_line  (npu_st_line),
     .npu_st_data  (npu_st_data),
     .enable       (enable),
@@ -224,7 +251,7 @@ module zvc_slice
     .SIDE_W (STORE_SIDE_W)
   ) u_store_datapath (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (slice_rst_n),
     .in_valid  (feed_valid),
     .in_last   (feed_last),
     .in_data   (feed_data),
@@ -237,7 +264,7 @@ module zvc_slice
 
   zvc_slice_tracker u_tracker (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (slice_rst_n),
     .alloc          (store_go),
     .alloc_line     (store_line),
     .alloc_tag      (alloc_tag),
@@ -250,7 +277,6 @@ module zvc_slice
     .tbl_up_ack     (tbl_up_ack),
     .tbl_up_ack_tag (tbl_up_ack_tag),
     .axi_bvalid     (axi_bvalid),
-    .axi_bready     (axi_bready),
     .axi_bresp      (axi_bresp),
     .store_done     (cfg_st_done),
     .write_error    (cfg_err_wr),
@@ -259,7 +285,7 @@ module zvc_slice
 
   zvc_slice_write_queue u_write_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slice_rst_n),
     .reserve      (store_go),
     .room         (write_room),
     .result_valid (result_valid),
@@ -273,11 +299,11 @@ module zvc_slice
     .tbl_up_line  (tbl_up_line),
     .tbl_up_code  (tbl_up_code),
     .tbl_up_tag   (tbl_up_tag),
-    .axi_awvalid  (axi_awvalid),
+    .axi_awvalid  (awvalid),
     .axi_awready  (axi_awready),
     .axi_awaddr   (axi_awaddr),
     .axi_awlen    (axi_awlen),
-    .axi_wvalid   (axi_wvalid),
+    .axi_wvalid   (wvalid),
     .axi_wready   (axi_wready),
     .axi_wdata    (axi_wdata),
     .axi_wstrb    (axi_wstrb),
@@ -293,7 +319,7 @@ module zvc_slice
     .ROB_SIDE_W (ROB_SIDE_W)
   ) u_rob_control (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (slice_rst_n),
     .alloc            (load_go),
     .alloc_line       (load_line),
     .room             (rob_room),
@@ -307,13 +333,13 @@ module zvc_slice
     .tbl_lk_rsp_valid (tbl_lk_rsp_valid),
     .tbl_lk_rsp_tag   (tbl_lk_rsp_tag),
     .tbl_lk_rsp_code  (tbl_lk_rsp_code),
-    .axi_arvalid      (axi_arvalid),
+    .axi_arvalid      (arvalid),
     .axi_arready      (axi_arready),
     .axi_arid         (axi_arid),
     .axi_araddr       (axi_araddr),
     .axi_arlen        (axi_arlen),
     .axi_rvalid       (axi_rvalid),
-    .axi_rready       (axi_rready),
+    .axi_rready       (rready),
     .axi_rid          (axi_rid),
     .axi_rdata        (axi_rdata),
     .axi_rresp        (axi_rresp),
@@ -346,7 +372,7 @@ module zvc_slice
     .SIDE_W (ROB_SIDE_W)
   ) u_rob (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slice_rst_n),
     .wr_valid     (wr_valid),
     .wr_ready     (wr_ready),
     .wr_slot      (wr_slot),
@@ -377,7 +403,7 @@ module zvc_slice
     .SIDE_W (LOAD_SIDE_W)
   ) u_load_datapath (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (slice_rst_n),
     .in_valid  (rd_out_valid),
     .in_code   (rd_out_side[ROB_SIDE_W-1:LOAD_SIDE_W]),
     .in_data   (rd_out_data),
@@ -390,13 +416,13 @@ module zvc_slice
 
   zvc_slice_output u_output (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (slice_rst_n),
     .beat_valid   (beat_valid),
     .beat_last    (beat_last),
     .beat_data    (beat_data),
     .beat_line    (beat_side[LOAD_SIDE_W-1:SLOT_W]),
     .beat_slot    (beat_side[SLOT_W-1:0]),
-    .npu_ld_valid (npu_ld_valid),
+    .npu_ld_valid (ld_valid),
     .npu_ld_ready (npu_ld_ready),
     .npu_ld_line  (npu_ld_line),
     .npu_ld_data  (npu_ld_data),
@@ -412,7 +438,7 @@ module zvc_slice
   // A request taken at this edge already counts, so the top never sees idle with a request
   // in a port register.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!slice_rst_n) begin
       cfg_idle <= 1'b0;
     end else begin
       cfg_idle <= store_port_idle

@@ -63,7 +63,7 @@ module zvc_slice_admit
   end
 
   // LOAD PORT REGISTER
-  assign npu_ldreq_ready = rst_n & enable & (~load_valid | load_go);
+  assign npu_ldreq_ready = enable & (~load_valid | load_go);
   assign load_take = npu_ldreq_valid & npu_ldreq_ready;
 
   always_ff @(posedge clk) begin

@@ -58,7 +58,7 @@ module zvc_slice_output
   end
 
   // OUTPUT REGISTER
-  assign npu_ld_valid = rst_n & out_valid;
+  assign npu_ld_valid = out_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -113,8 +113,13 @@ module zvc_slice_rob_control
   logic [AXI_ID_W-1:0]    return_id;
   logic [1:0]             return_code;
   logic                   return_last;
+  logic [SLOTS-1:0]       return_select;      // one-hot slot of the registered beat
 
   logic [SLOT_W-1:0]      read_slot;
+  logic [SLOTS-1:0]       read_select;        // one-hot read_slot
+  logic [SLOTS-1:0]       slot_two;           // two-beat line
+  logic [SLOTS-1:0]       slot_complete;
+  logic [SLOTS-1:0]       done_select;
   logic [2:0]             read_size;
   logic                   read_complete;
   logic                   read_spaced;
@@ -160,7 +165,7 @@ module zvc_slice_rob_control
   end
 
   // TABLE LOOKUP
-  assign tbl_lk_valid = rst_n & (lookup_ptr != tail);
+  assign tbl_lk_valid = lookup_ptr != tail;
   assign tbl_lk_line = queue_line[lookup_ptr[QUEUE_W-1:0]];
   assign tbl_lk_tag = lookup_ptr[SLOT_W-1:0];
 
@@ -206,7 +211,7 @@ module zvc_slice_rob_control
   assign address_zero = queue_size[address_index] == SIZE_ZERO;
   assign address_load = address_known & ~address_zero & (~address_valid | axi_arready);
   assign address_pop = address_load | (address_known & address_zero);
-  assign axi_arvalid = rst_n & address_valid;
+  assign axi_arvalid = address_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -232,8 +237,9 @@ module zvc_slice_rob_control
     end
   end
 
+  // The address register loads whenever it is free. Only address_valid says that it holds a read.
   always_ff @(posedge clk) begin
-    if (address_load) begin
+    if (!address_valid || axi_arready) begin
       axi_arid <= address_ptr[SLOT_W-1:0];
       axi_araddr <= {base + (AXI_ADDR_W-7)'(queue_line[address_index]), 7'b0};
       axi_arlen <= AXI_LEN_W'(two_beats(queue_size[address_index]));
@@ -241,7 +247,7 @@ module zvc_slice_rob_control
   end
 
   // READ DATA REGISTER
-  assign axi_rready = rst_n & (~return_valid | wr_ready);
+  assign axi_rready = ~return_valid | wr_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,18 +257,22 @@ module zvc_slice_rob_control
     end
   end
 
+  // The register loads whenever it is ready, to keep rvalid off the data enables.
   always_ff @(posedge clk) begin
-    if (axi_rvalid && axi_rready) begin
+    if (axi_rready) begin
       return_id <= axi_rid;
       return_code <= axi_rresp;
       return_last <= axi_rlast;
+      for (int i = 0; i < SLOTS; i++) begin
+        return_select[i] <= axi_rid == AXI_ID_W'(i);
+      end
       wr_data <= axi_rdata;
     end
   end
 
   assign wr_valid = return_valid;
   assign wr_slot = return_id;
-  assign wr_beat = return_last & two_beats(slot_size[return_id]);
+  assign wr_beat = return_last & |(return_select & slot_two);
   assign read_error = return_valid & wr_ready & (return_code != AXI_RESP_OKAY);
 
   // SLOT COMPLETION
@@ -277,8 +287,8 @@ module zvc_slice_rob_control
           half_done[i] <= 1'b0;
         end else if (address_pop && address_zero && address_ptr[SLOT_W-1:0] == SLOT_W'(i)) begin
           inflight[i] <= 1'b0;
-        end else if (wr_done && wr_done_slot == SLOT_W'(i)) begin
-          if (two_beats(slot_size[i]) && !half_done[i]) begin
+        end else if (done_select[i]) begin
+          if (slot_two[i] && !half_done[i]) begin
             half_done[i] <= 1'b1;
           end else begin
             inflight[i] <= 1'b0;
@@ -289,16 +299,28 @@ module zvc_slice_rob_control
   end
 
   // HEAD READ
+  // The head slot is also kept one-hot, so that its state is picked without a decoder.
   assign read_slot = read_ptr[SLOT_W-1:0];
-  assign read_size = slot_size[read_slot];
   assign ahead = read_ptr - head;
+
+  always_comb begin
+    read_size = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      slot_two[i] = two_beats(slot_size[i]);
+      read_size |= slot_size[i] & {3{read_select[i]}};
+    end
+  end
 
   // The beat that completes the line is seen in the cycle of its wr_done, which keeps the
   // head line within its latency budget in either phase of the write and read cycles.
-  assign read_complete = ~inflight[read_slot]
-                       | (wr_done
-                          & (wr_done_slot == read_slot)
-                          & (half_done[read_slot] | ~two_beats(read_size)));
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      done_select[i] = wr_done && wr_done_slot == SLOT_W'(i);
+    end
+  end
+
+  assign slot_complete = ~inflight | (done_select & (half_done | ~slot_two));
+  assign read_complete = |(read_select & slot_complete);
 
   assign rd_valid = (read_ptr != tail)
                   & read_complete
@@ -344,12 +366,17 @@ module zvc_slice_rob_control
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_ptr <= '0;
+      read_select <= SLOTS'(1);
       reads_out <= '0;
     end else begin
       if (rewind) begin
         read_ptr <= rewind_ptr;
+        for (int i = 0; i < SLOTS; i++) begin
+          read_select[i] <= rewind_ptr[SLOT_W-1:0] == SLOT_W'(i);
+        end
       end else if (read_take) begin
         read_ptr <= read_ptr + 1'b1;
+        read_select <= {read_select[SLOTS-2:0], read_select[SLOTS-1]};
       end
       reads_out <= reads_out + RETURN_W'(read_take) - RETURN_W'(read_return);
     end

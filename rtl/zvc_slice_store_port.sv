@@ -50,9 +50,9 @@ module zvc_slice_store_port
 
   always_comb begin
     if (expect_second) begin
-      npu_st_ready = rst_n & space;
+      npu_st_ready = space;
     end else begin
-      npu_st_ready = rst_n & space & enable & (~first_valid | go);
+      npu_st_ready = space & enable & (~first_valid | go);
     end
   end
 
@@ -80,8 +80,10 @@ module zvc_slice_store_port
 
   // BUFFER ENTRIES
   assign head_from_next = count == 2'd2;
-  assign head_load = feed_valid ? (head_from_next | take) : (take & (count == 2'd0));
-  assign next_load = take & ((count == 2'd2) | ((count == 2'd1) & ~feed_valid));
+  // Entries load whenever the port is ready, valid or not, to keep npu_st_valid off the data
+  // enables. The count says which entries hold beats.
+  assign head_load = feed_valid ? (head_from_next | npu_st_ready) : (npu_st_ready & (count == 2'd0));
+  assign next_load = npu_st_ready & ((count == 2'd2) | ((count == 2'd1) & ~feed_valid));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

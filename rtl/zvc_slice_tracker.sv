@@ -26,7 +26,6 @@ module zvc_slice_tracker
 
   // AXI4 WRITE RESPONSE
   input  logic                  axi_bvalid,
-  output logic                  axi_bready,
   input  logic [1:0]            axi_bresp,
 
   // STATUS
@@ -39,20 +38,22 @@ module zvc_slice_tracker
   localparam int PENDING_W = TRACKER_W + 1;
 
   logic [ENTRIES-1:0]     busy;
+  logic [ENTRIES-1:0]     pick;             // one-hot free entry for the next allocation
+  logic [ENTRIES-1:0]     pick_next;
   logic [LINE_W-1:0]      line [ENTRIES];
   logic [ENTRIES-1:0]     ack_wait;
   logic [ENTRIES-1:0]     response_wait;
   logic [ENTRIES-1:0]     release_now;
 
-  logic                   ack_valid;
-  logic [TRACKER_W-1:0]   ack_tag;
+  logic [ENTRIES-1:0]     ack_hit;          // one-hot entry of the registered acknowledgement
+  logic [ENTRIES-1:0]     response_hit;     // one-hot entry of the registered write response
+  logic [TRACKER_W-1:0]   response_tag;
   logic                   response_valid;
   logic [1:0]             response_code;
 
   logic [TRACKER_W-1:0]   order_tag [ENTRIES];    // written stores in AW order
   logic [TRACKER_W:0]     order_head;
   logic [TRACKER_W:0]     order_tail;
-  logic [TRACKER_W-1:0]   response_tag;
 
   logic                   release_by_ack;
   logic                   release_by_response;
@@ -60,36 +61,55 @@ module zvc_slice_tracker
   logic [PENDING_W-1:0]   pending_total;
 
   // INPUT REGISTERS
-  assign axi_bready = rst_n;
+  // bready is high outside reset, so every bvalid is a response.
+  assign response_tag = order_tag[order_head[TRACKER_W-1:0] + TRACKER_W'(response_valid)];
 
+  // Both are decoded as they are registered. The entry that a write response releases is looked
+  // up at the same time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_valid <= 1'b0;
+      ack_hit <= '0;
+      response_hit <= '0;
       response_valid <= 1'b0;
     end else begin
-      ack_valid <= tbl_up_ack;
+      for (int i = 0; i < ENTRIES; i++) begin
+        ack_hit[i] <= tbl_up_ack && tbl_up_ack_tag == TRACKER_W'(i);
+        response_hit[i] <= axi_bvalid && response_tag == TRACKER_W'(i);
+      end
       response_valid <= axi_bvalid;
     end
   end
 
-  // The entry that a write response releases is looked up as the response is registered.
   always_ff @(posedge clk) begin
-    ack_tag <= tbl_up_ack_tag;
     response_code <= axi_bresp;
-    response_tag <= order_tag[order_head[TRACKER_W-1:0] + TRACKER_W'(response_valid)];
   end
 
   // FREE ENTRY
+  // The lowest free entry is picked a cycle ahead, leaving out the one allocated at this edge.
+  // Allocations are never in consecutive cycles, and an entry that is released late is only
+  // picked a cycle later.
   always_comb begin
-    alloc_tag = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!busy[i]) begin
-        alloc_tag = TRACKER_W'(i);
-      end
+    logic [ENTRIES-1:0] taken;
+    taken = busy | (pick & {ENTRIES{alloc}});
+    pick_next = ~taken & (taken + 1'b1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end else begin
+      pick <= pick_next;
     end
   end
 
-  assign has_free = ~&busy;
+  always_comb begin
+    alloc_tag = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      alloc_tag |= TRACKER_W'(i) & {TRACKER_W{pick[i]}};
+    end
+  end
+
+  assign has_free = |pick;
 
   // LINE SEARCH
   always_comb begin
@@ -125,8 +145,8 @@ module zvc_slice_tracker
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       release_now[i] = busy[i]
-                     & ((ack_valid & (ack_tag == TRACKER_W'(i))) | ~ack_wait[i])
-                     & ((response_valid & (response_tag == TRACKER_W'(i))) | ~response_wait[i])
+                     & (ack_hit[i] | ~ack_wait[i])
+                     & (response_hit[i] | ~response_wait[i])
                      & (ack_wait[i] | response_wait[i]);
     end
   end
@@ -138,20 +158,20 @@ module zvc_slice_tracker
       response_wait <= '0;
     end else begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (alloc && alloc_tag == TRACKER_W'(i)) begin
+        if (alloc && pick[i]) begin
           busy[i] <= 1'b1;
           ack_wait[i] <= 1'b1;
         end else begin
           if (release_now[i]) begin
             busy[i] <= 1'b0;
           end
-          if (ack_valid && ack_tag == TRACKER_W'(i)) begin
+          if (ack_hit[i]) begin
             ack_wait[i] <= 1'b0;
           end
         end
         if (result_valid && result_written && result_tag == TRACKER_W'(i)) begin
           response_wait[i] <= 1'b1;
-        end else if (response_valid && response_tag == TRACKER_W'(i)) begin
+        end else if (response_hit[i]) begin
           response_wait[i] <= 1'b0;
         end
       end
@@ -160,7 +180,7 @@ module zvc_slice_tracker
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc && alloc_tag == TRACKER_W'(i)) begin
+      if (alloc && pick[i]) begin
         line[i] <= alloc_line;
       end
     end
@@ -169,9 +189,8 @@ module zvc_slice_tracker
   // DONE PULSES
   // An acknowledgement and a write response can release two entries in one cycle, so releases
   // are counted and reported one a cycle.
-  assign release_by_ack = ack_valid & release_now[ack_tag];
-  assign release_by_response = response_valid & release_now[response_tag]
-                             & ~(ack_valid & (ack_tag == response_tag));
+  assign release_by_ack = |(release_now & ack_hit);
+  assign release_by_response = |(release_now & response_hit & ~ack_hit);
 
   assign pending_total = pending + PENDING_W'(release_by_ack) + PENDING_W'(release_by_response);
 

@@ -39,8 +39,8 @@ module zvc_slice_write_queue
 );
 
   // Four lines cover the path from admission through the datapath to the last W beat at one
-  // line every two cycles.
-  localparam int DEPTH = 4;
+  // line every two cycles, and three at one line every four.
+  localparam int DEPTH = (LANES > 16) ? 4 : 3;
   localparam int INDEX_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam logic [STRB_W-1:0] LOW_HALF = {{(STRB_W/2){1'b0}}, {(STRB_W/2){1'b1}}};
@@ -50,10 +50,10 @@ module zvc_slice_write_queue
   logic [LINE_W-1:0]      line [DEPTH];
   logic [TRACKER_W-1:0]   tag [DEPTH];
 
-  logic [INDEX_W-1:0]     tail;
-  logic [INDEX_W-1:0]     update_ptr;
-  logic [INDEX_W-1:0]     address_ptr;
-  logic [INDEX_W-1:0]     data_ptr;
+  logic [INDEX_W:0]       tail;           // top bit flips at each wrap
+  logic [INDEX_W:0]       update_ptr;
+  logic [INDEX_W:0]       address_ptr;
+  logic [INDEX_W:0]       data_ptr;
   logic                   data_beat;      // next W beat of the line at data_ptr
 
   logic [COUNT_W-1:0]     update_count;   // lines reserved and not yet past each pointer
@@ -76,8 +76,11 @@ module zvc_slice_write_queue
   logic                   address_valid;
   logic                   data_valid;
 
-  function automatic logic [INDEX_W-1:0] next_index(logic [INDEX_W-1:0] index);
-    return (index == INDEX_W'(DEPTH - 1)) ? '0 : index + 1'b1;
+  function automatic logic [INDEX_W:0] next_index(logic [INDEX_W:0] index);
+    if (index[INDEX_W-1:0] == INDEX_W'(DEPTH - 1)) begin
+      return {~index[INDEX_W], {INDEX_W{1'b0}}};
+    end
+    return index + 1'b1;
   endfunction
 
   // ENTRIES
@@ -91,10 +94,10 @@ module zvc_slice_write_queue
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      data[tail] <= result_data;
-      code[tail] <= result_code;
-      line[tail] <= result_line;
-      tag[tail] <= result_tag;
+      data[tail[INDEX_W-1:0]] <= result_data;
+      code[tail[INDEX_W-1:0]] <= result_code;
+      line[tail[INDEX_W-1:0]] <= result_line;
+      tag[tail[INDEX_W-1:0]] <= result_tag;
     end
   end
 
@@ -118,7 +121,7 @@ module zvc_slice_write_queue
   // TABLE UPDATE
   assign update_ready = update_ptr != tail;
   assign update_pop = update_ready & (~update_valid | tbl_up_ready);
-  assign tbl_up_valid = rst_n & update_valid;
+  assign tbl_up_valid = update_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,19 +141,19 @@ module zvc_slice_write_queue
 
   always_ff @(posedge clk) begin
     if (update_pop) begin
-      tbl_up_line <= line[update_ptr];
-      tbl_up_code <= code[update_ptr];
-      tbl_up_tag <= tag[update_ptr];
+      tbl_up_line <= line[update_ptr[INDEX_W-1:0]];
+      tbl_up_code <= code[update_ptr[INDEX_W-1:0]];
+      tbl_up_tag <= tag[update_ptr[INDEX_W-1:0]];
     end
   end
 
   // WRITE ADDRESS
   // ZERO lines write nothing and are passed over, one a cycle.
   assign address_ready = address_ptr != tail;
-  assign address_zero = code[address_ptr] == CODE_ZERO;
+  assign address_zero = code[address_ptr[INDEX_W-1:0]] == CODE_ZERO;
   assign address_load = address_ready & ~address_zero & (~address_valid | axi_awready);
   assign address_pop = address_load | (address_ready & address_zero);
-  assign axi_awvalid = rst_n & address_valid;
+  assign axi_awvalid = address_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,20 +172,20 @@ module zvc_slice_write_queue
   end
 
   always_ff @(posedge clk) begin
-    if (address_load) begin
-      axi_awaddr <= {base + (AXI_ADDR_W-7)'(line[address_ptr]), 7'b0};
-      axi_awlen <= AXI_LEN_W'(code[address_ptr] != 4'h1 && code[address_ptr] != 4'h2);
+    if (!address_valid || axi_awready) begin
+      axi_awaddr <= {base + (AXI_ADDR_W-7)'(line[address_ptr[INDEX_W-1:0]]), 7'b0};
+      axi_awlen <= AXI_LEN_W'(code[address_ptr[INDEX_W-1:0]] != 4'h1 && code[address_ptr[INDEX_W-1:0]] != 4'h2);
     end
   end
 
   // WRITE DATA
   assign data_ready = data_ptr != tail;
-  assign data_code = code[data_ptr];
+  assign data_code = code[data_ptr[INDEX_W-1:0]];
   assign data_zero = data_code == CODE_ZERO;
   assign data_last = data_beat | (data_code == 4'h1) | (data_code == 4'h2);
   assign data_load = data_ready & ~data_zero & (~data_valid | axi_wready);
   assign data_pop = (data_load & data_last) | (data_ready & data_zero);
-  assign axi_wvalid = rst_n & data_valid;
+  assign axi_wvalid = data_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,8 +208,8 @@ module zvc_slice_write_queue
   end
 
   always_ff @(posedge clk) begin
-    if (data_load) begin
-      axi_wdata <= data_beat ? data[data_ptr][LINE_BITS-1:DATA_W] : data[data_ptr][DATA_W-1:0];
+    if (!data_valid || axi_wready) begin
+      axi_wdata <= data_beat ? data[data_ptr[INDEX_W-1:0]][LINE_BITS-1:DATA_W] : data[data_ptr[INDEX_W-1:0]][DATA_W-1:0];
       axi_wlast <= data_last;
       if (data_code == 4'h1 || (data_beat && data_code == 4'h3)) begin
         axi_wstrb <= LOW_HALF;

@@ -41,7 +41,6 @@ module zvc_store_datapath
   logic [CHUNK_W-1:0]     chunk_index;
   logic [LANES-1:0][15:0] chunk_values;
   logic [LANES-1:0]       chunk_nonzero;
-  logic [SHIFT_W:0]       chunk_count;
   logic [5:0]             beat_total;   // nonzero values of the beat in the compaction stage
 
   if (BEAT_CHUNKS == 1) begin : g_whole_beat
@@ -71,12 +70,13 @@ module zvc_store_datapath
     end
 
     // The upper chunk takes the compaction stage in the cycle after its beat.
-    assert property (@(posedge clk) disable iff (!rst_n) in_valid |=> !in_valid);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |=> !in_valid);
 
+    // The selects use upper_valid, a local flop, to keep the feed handshake off the prefix sum.
     assign chunk_valid = in_valid || upper_valid;
-    assign chunk_index = in_valid ? {in_last, 1'b0} : {upper_last, 1'b1};
-    assign chunk_values = in_valid ? in_data[LANES*16-1:0] : upper_values;
-    assign chunk_nonzero = in_valid ? beat_nonzero[LANES-1:0] : upper_nonzero;
+    assign chunk_index = upper_valid ? {upper_last, 1'b1} : {in_last, 1'b0};
+    assign chunk_values = upper_valid ? upper_values : in_data[LANES*16-1:0];
+    assign chunk_nonzero = upper_valid ? upper_nonzero : beat_nonzero[LANES-1:0];
 
     always_comb begin
       beat_count = '0;
@@ -93,21 +93,47 @@ module zvc_store_datapath
   end
 
   // PREFIX SUM
-  logic [LANES-1:0][SHIFT_W-1:0] chunk_shift;
+  // Each group of lanes is counted here with the zero lanes below the group, and a lane's shift
+  // is completed in the compaction stage. This splits the count between the two stages.
+  localparam int GROUPS = 4;
+  localparam int GROUP_LANES = LANES / GROUPS;
+  localparam int GROUP_W = $clog2(GROUP_LANES);
 
-  zvc_prefix_sum u_prefix_sum (
-    .nonzero (chunk_nonzero),
-    .shift   (chunk_shift),
-    .count   (chunk_count)
-  );
+  logic [LANES-1:0][GROUP_W-1:0] chunk_group_shift;
+  logic [GROUPS-1:0][GROUP_W:0]  chunk_group_count;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    zvc_prefix_sum #(
+      .WIDTH (GROUP_LANES)
+    ) u_prefix_sum (
+      .nonzero (chunk_nonzero[g*GROUP_LANES +: GROUP_LANES]),
+      .shift   (chunk_group_shift[g*GROUP_LANES +: GROUP_LANES]),
+      .count   (chunk_group_count[g])
+    );
+  end
+
+  logic [GROUPS-1:0][SHIFT_W:0]  chunk_group_below;  // zero lanes of the lower groups
+  logic [SHIFT_W:0]              chunk_count;
+
+  always_comb begin
+    logic [SHIFT_W:0] zeros;
+    zeros = '0;
+    chunk_count = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      chunk_group_below[g] = zeros;
+      zeros = zeros + (SHIFT_W+1)'(GROUP_LANES) - (SHIFT_W+1)'(chunk_group_count[g]);
+      chunk_count = chunk_count + (SHIFT_W+1)'(chunk_group_count[g]);
+    end
+  end
 
   // COMPACTION STAGE REGISTERS
   logic                          compact_valid;
   logic [CHUNK_W-1:0]            compact_index;
   logic [LANES-1:0][15:0]        compact_values;
-  logic [LANES-1:0][SHIFT_W-1:0] compact_shift;
-  logic [LANES-1:0]              compact_nonzero;
+  logic [LANES-1:0][GROUP_W-1:0] compact_group_shift;
+  logic [GROUPS-1:0][SHIFT_W:0]  compact_group_below;
   logic [SHIFT_W:0]              compact_count;
+  logic [LANES-1:0]              compact_nonzero;
   logic [SIDE_W-1:0]             compact_side;
 
   always_ff @(posedge clk) begin
@@ -121,10 +147,22 @@ module zvc_store_datapath
   always_ff @(posedge clk) begin
     compact_index <= chunk_index;
     compact_values <= chunk_values;
-    compact_shift <= chunk_shift;
+    compact_group_shift <= chunk_group_shift;
     compact_nonzero <= chunk_nonzero;
+    compact_group_below <= chunk_group_below;
     compact_count <= chunk_count;
     compact_side <= in_side;
+  end
+
+  // LANE SHIFTS
+  logic [LANES-1:0][SHIFT_W-1:0] compact_shift;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      compact_shift[lane] = compact_nonzero[lane]
+                          ? SHIFT_W'(compact_group_shift[lane]) + SHIFT_W'(compact_group_below[lane / GROUP_LANES])
+                          : '0;
+    end
   end
 
   if (BEAT_CHUNKS == 1) begin : g_beat_total
