@@ -42,10 +42,13 @@ its clock after the pin falls, and *released* at the second rising edge after th
 rises. Every output of the domain changes only after a clock edge, so the NPU and the
 memory controller never see an output change between edges.
 
-Transfers complete normally up to and including the edge at which the reset is taken,
-and are then discarded with everything else in flight. From that edge until the reset is
-released, every ``ready`` and ``valid`` output of the domain and ``reg_ack`` are low, so
-no transfer completes.
+Every ``ready`` and ``valid`` output of the domain, and ``reg_ack``, is low from the first
+edge after the one at which the reset is taken until the first edge after the one at
+which it is released. These outputs come from flops next to the pins, so they meet their
+output budgets. Transfers complete normally up to and including the edge after the reset
+is taken, and are then discarded with everything else in flight. From the next edge on,
+no transfer completes until the reset has been released. ``reg_ack`` may fall one edge
+earlier.
 
 Line format
 -----------

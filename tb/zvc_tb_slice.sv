@@ -794,19 +794,19 @@ module zvc_tb_slice
       if (edges_since_fall == 2) begin
         reset_taken = 1'b1;
       end
-      if (edges_since_fall >= 3) begin
+      if (edges_since_fall >= 4) begin
         expect_quiet_outputs("while in reset");
       end
       drive_reset();
     end else begin
       edges_since_fall = 0;
-      if (edges_since_rise < 3) begin
+      if (edges_since_rise < 4) begin
         edges_since_rise++;
       end
-      if (reset_taken && edges_since_rise <= 2) begin
+      if (reset_taken && edges_since_rise <= 3) begin
         expect_quiet_outputs("before reset release");
       end
-      if (edges_since_rise == 3) begin
+      if (edges_since_rise == 4) begin
         check_outputs();
       end
       observe();
