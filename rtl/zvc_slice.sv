@@ -188,14 +188,14 @@ module zvc_slice
     slice_rst_n <= rst_n;
   end
 
-  assign npu_st_ready = rst_n & st_ready;
-  assign npu_ldreq_ready = rst_n & ldreq_ready;
-  assign npu_ld_valid = rst_n & ld_valid;
-  assign axi_awvalid = rst_n & awvalid;
-  assign axi_wvalid = rst_n & wvalid;
-  assign axi_bready = rst_n;
-  assign axi_arvalid = rst_n & arvalid;
-  assign axi_rready = rst_n & rready;
+  assign npu_st_ready = slice_rst_n & st_ready;
+  assign npu_ldreq_ready = slice_rst_n & ldreq_ready;
+  assign npu_ld_valid = slice_rst_n & ld_valid;
+  assign axi_awvalid = slice_rst_n & awvalid;
+  assign axi_wvalid = slice_rst_n & wvalid;
+  assign axi_bready = slice_rst_n;
+  assign axi_arvalid = slice_rst_n & arvalid;
+  assign axi_rready = slice_rst_n & rready;
 
   // PORTS AND ADMISSION
   zvc_slice_admit u_admit (
