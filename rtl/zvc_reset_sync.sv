@@ -18,6 +18,22 @@ module zvc_reset_sync (
   end
 
   // SCAN BYPASS
-  assign rst_n = scan_mode ? rst_pin_n : sync_q;
+  // The select is built from kit cells with fixed names, as in the clock mux, so that
+  // holding scan_mode at 0 cuts the raw pin from the domain's flops in timing and in the
+  // crossing check.
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_select (
+    .A (scan_mode),
+    .Y (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (rst_pin_n),
+    .A2 (scan_mode),
+    .B1 (sync_q),
+    .B2 (scan_mode_n),
+    .Y  (rst_n)
+  );
 
 endmodule

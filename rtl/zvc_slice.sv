@@ -27,11 +27,8 @@ module zvc_slice
   // AXI4 WRITE ADDRESS
   output logic                   axi_awvalid,
   input  logic                   axi_awready,
-  output logic [AXI_ID_W-1:0]    axi_awid,
   output logic [AXI_ADDR_W-1:0]  axi_awaddr,
   output logic [AXI_LEN_W-1:0]   axi_awlen,
-  output logic [2:0]             axi_awsize,
-  output logic [1:0]             axi_awburst,
 
   // AXI4 WRITE DATA
   output logic                   axi_wvalid,
@@ -52,8 +49,6 @@ module zvc_slice
   output logic [AXI_ID_W-1:0]    axi_arid,
   output logic [AXI_ADDR_W-1:0]  axi_araddr,
   output logic [AXI_LEN_W-1:0]   axi_arlen,
-  output logic [2:0]             axi_arsize,
-  output logic [1:0]             axi_arburst,
 
   // AXI4 READ DATA
   input  logic                   axi_rvalid,
@@ -310,9 +305,6 @@ module zvc_slice
     .axi_wlast    (axi_wlast)
   );
 
-  assign axi_awid = '0;
-  assign axi_awsize = AXI_SIZE_64B;
-  assign axi_awburst = AXI_BURST_INCR;
 
   // LOAD PATH
   zvc_slice_rob_control #(
@@ -364,8 +356,6 @@ module zvc_slice
     .idle             (rob_control_idle)
   );
 
-  assign axi_arsize = AXI_SIZE_64B;
-  assign axi_arburst = AXI_BURST_INCR;
 
   // The beat number within a line is known from the code, so wr_done_beat is not needed.
   zvc_rob #(

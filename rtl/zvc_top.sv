@@ -465,11 +465,8 @@ module zvc_top
     .npu_ld_last      (npu0_ld_last),
     .axi_awvalid      (axi0_awvalid),
     .axi_awready      (axi0_awready),
-    .axi_awid         (axi0_awid),
     .axi_awaddr       (axi0_awaddr),
     .axi_awlen        (axi0_awlen),
-    .axi_awsize       (axi0_awsize),
-    .axi_awburst      (axi0_awburst),
     .axi_wvalid       (axi0_wvalid),
     .axi_wready       (axi0_wready),
     .axi_wdata        (axi0_wdata),
@@ -484,8 +481,6 @@ module zvc_top
     .axi_arid         (axi0_arid),
     .axi_araddr       (axi0_araddr),
     .axi_arlen        (axi0_arlen),
-    .axi_arsize       (axi0_arsize),
-    .axi_arburst      (axi0_arburst),
     .axi_rvalid       (axi0_rvalid),
     .axi_rready       (axi0_rready),
     .axi_rid          (axi0_rid),
@@ -543,11 +538,8 @@ module zvc_top
     .npu_ld_last      (npu1_ld_last),
     .axi_awvalid      (axi1_awvalid),
     .axi_awready      (axi1_awready),
-    .axi_awid         (axi1_awid),
     .axi_awaddr       (axi1_awaddr),
     .axi_awlen        (axi1_awlen),
-    .axi_awsize       (axi1_awsize),
-    .axi_awburst      (axi1_awburst),
     .axi_wvalid       (axi1_wvalid),
     .axi_wready       (axi1_wready),
     .axi_wdata        (axi1_wdata),
@@ -562,8 +554,6 @@ module zvc_top
     .axi_arid         (axi1_arid),
     .axi_araddr       (axi1_araddr),
     .axi_arlen        (axi1_arlen),
-    .axi_arsize       (axi1_arsize),
-    .axi_arburst      (axi1_arburst),
     .axi_rvalid       (axi1_rvalid),
     .axi_rready       (axi1_rready),
     .axi_rid          (axi1_rid),
@@ -621,11 +611,8 @@ module zvc_top
     .npu_ld_last      (npu2_ld_last),
     .axi_awvalid      (axi2_awvalid),
     .axi_awready      (axi2_awready),
-    .axi_awid         (axi2_awid),
     .axi_awaddr       (axi2_awaddr),
     .axi_awlen        (axi2_awlen),
-    .axi_awsize       (axi2_awsize),
-    .axi_awburst      (axi2_awburst),
     .axi_wvalid       (axi2_wvalid),
     .axi_wready       (axi2_wready),
     .axi_wdata        (axi2_wdata),
@@ -640,8 +627,6 @@ module zvc_top
     .axi_arid         (axi2_arid),
     .axi_araddr       (axi2_araddr),
     .axi_arlen        (axi2_arlen),
-    .axi_arsize       (axi2_arsize),
-    .axi_arburst      (axi2_arburst),
     .axi_rvalid       (axi2_rvalid),
     .axi_rready       (axi2_rready),
     .axi_rid          (axi2_rid),
@@ -699,11 +684,8 @@ module zvc_top
     .npu_ld_last      (npu3_ld_last),
     .axi_awvalid      (axi3_awvalid),
     .axi_awready      (axi3_awready),
-    .axi_awid         (axi3_awid),
     .axi_awaddr       (axi3_awaddr),
     .axi_awlen        (axi3_awlen),
-    .axi_awsize       (axi3_awsize),
-    .axi_awburst      (axi3_awburst),
     .axi_wvalid       (axi3_wvalid),
     .axi_wready       (axi3_wready),
     .axi_wdata        (axi3_wdata),
@@ -718,8 +700,6 @@ module zvc_top
     .axi_arid         (axi3_arid),
     .axi_araddr       (axi3_araddr),
     .axi_arlen        (axi3_arlen),
-    .axi_arsize       (axi3_arsize),
-    .axi_arburst      (axi3_arburst),
     .axi_rvalid       (axi3_rvalid),
     .axi_rready       (axi3_rready),
     .axi_rid          (axi3_rid),
@@ -764,5 +744,29 @@ module zvc_top
   // scan_out[7:0]. In RTL the outputs are tied low.
   assign top_scan_in_unused = scan_in[SCAN_CHAINS-1:0];
   assign scan_out[SCAN_CHAINS-1:0] = '0;
+
+  // AXI4 FIELDS FIXED BY THE BLOCK
+  // One write ID, full 64-byte beats and incrementing bursts on every manager. They are
+  // driven here so that the slice's timing view has no constant outputs.
+  assign axi0_awid = '0;
+  assign axi0_awsize = AXI_SIZE_64B;
+  assign axi0_awburst = AXI_BURST_INCR;
+  assign axi0_arsize = AXI_SIZE_64B;
+  assign axi0_arburst = AXI_BURST_INCR;
+  assign axi1_awid = '0;
+  assign axi1_awsize = AXI_SIZE_64B;
+  assign axi1_awburst = AXI_BURST_INCR;
+  assign axi1_arsize = AXI_SIZE_64B;
+  assign axi1_arburst = AXI_BURST_INCR;
+  assign axi2_awid = '0;
+  assign axi2_awsize = AXI_SIZE_64B;
+  assign axi2_awburst = AXI_BURST_INCR;
+  assign axi2_arsize = AXI_SIZE_64B;
+  assign axi2_arburst = AXI_BURST_INCR;
+  assign axi3_awid = '0;
+  assign axi3_awsize = AXI_SIZE_64B;
+  assign axi3_awburst = AXI_BURST_INCR;
+  assign axi3_arsize = AXI_SIZE_64B;
+  assign axi3_arburst = AXI_BURST_INCR;
 
 endmodule
