@@ -258,10 +258,11 @@ The slice accepts read and write responses at full rate whenever it has space. I
 Latency covered at full rate
 ----------------------------
 
-The reorder buffer has 64 slots and the store tracker 32 entries. At one line every two
-cycles, loads keep full rate while the AXI read latency (AR handshake to the first R
-beat) is at most 100 cycles, and stores while the write latency (last W beat to B) is at
-most 40 cycles. Longer latencies are served correctly at a lower rate.
+The reorder buffer has 64 slots and the store tracker 32 entries. Loads keep full rate
+while the AXI read latency (AR handshake to the first R beat) is at most 100 cycles at 32
+lanes and 200 cycles at 16 lanes. Stores keep full rate while the write latency (last W
+beat to B) is at most 40 cycles at 32 lanes and 100 cycles at 16 lanes. Longer latencies
+are served correctly at a lower rate.
 
 A load's latency from its first R beat to the first beat on ``ld_data`` is at most 11
 cycles when the line is at the head of the reorder buffer and ``ld_ready`` is high.

@@ -37,16 +37,21 @@ Levels
        clock muxes, reset synchronizers
 
 The width of the compactor and expander is ``LANES`` in ``zvc_pkg``, 32 or 16 BF16
-values a cycle. It is chosen from the first synthesis as the value whose slice comes
-nearest 24,000 cells.
+values a cycle. It was chosen from the first synthesis as the value whose slice comes
+nearest 24,000 cells: 64,145 cells at 16 lanes against 74,073 at 32, so ``LANES`` is 16.
+Both counts are far above the estimate. Most of the difference is in registers (about
+18,000 bits: write queue, holding buffers, and the 512- and 1,024-bit stage registers of
+both datapaths) and in the multiplexer in front of each enabled register bit.
 
 Throughput
 ~~~~~~~~~~
 
 A slice moves ``LANES`` values a cycle in each direction, so a line takes 64 / ``LANES``
-cycles: two at 32 lanes, which is 500 lines per kcycle. One line every two cycles is 64
-bytes a cycle, the rate of one HBM3E channel (64 bits at 9.6 Gb/s against 1.2 GHz). The
-goal is 99.5% of that rate on the lowest of the eight streams over a steady-state window.
+cycles: two at 32 lanes (500 lines per kcycle) and four at 16 (250). One line every two
+cycles is 64 bytes a cycle, the rate of one HBM3E channel (64 bits at 9.6 Gb/s against
+1.2 GHz), so at 16 lanes a slice serves half a channel's peak rate. The goal is 99.5% of
+``LANES`` / 64 lines a cycle on the lowest of the eight streams over a steady-state
+window.
 
 Pipelines
 ~~~~~~~~~
@@ -89,16 +94,18 @@ Sizes derived
 Latency covered
 ~~~~~~~~~~~~~~~
 
-At full rate a new load is admitted every two cycles, so a reorder buffer slot comes
-round again after 64 x 2 = 128 cycles. A slot is held from admission to delivery: about
-8 cycles of admission, lookup and AR, the AXI read latency, and about 18 cycles from the
-first R beat until the second beat has left. The read latency that keeps full rate is
-therefore about 128 - 26 = 102 cycles, and we state 100.
+At full rate and 32 lanes a new load is admitted every two cycles, so a reorder buffer
+slot comes round again after 64 x 2 = 128 cycles. A slot is held from admission to
+delivery: about 8 cycles of admission, lookup and AR, the AXI read latency, and about 18
+cycles from the first R beat until the second beat has left. The read latency that keeps
+full rate is therefore about 128 - 26 = 102 cycles, and we state 100. At 16 lanes a slot
+comes round after 256 cycles, which leaves about 230, and we state 200.
 
 A store holds its tracker entry from admission to release. With 32 entries and one store
 every two cycles an entry comes round after 64 cycles. The store spends about 12 cycles
 in the datapath and the W path and 2 cycles on release, so the write latency from the
-last W beat to B that keeps full rate is about 50 cycles, and we state 40.
+last W beat to B that keeps full rate is about 50 cycles, and we state 40. At 16 lanes an
+entry comes round after 128 cycles, and we state 100.
 
 The testbench's memory model runs inside these latencies in the workload and outside
 them in the back-pressure run.
@@ -184,8 +191,60 @@ budgets are the top's less the top's port buffer and channel wire, and are deriv
 the constraints. ``clk_core`` skew is at most 100 ps across the hierarchy, and registers
 on port paths sit within 5% of the period of their mean arrival.
 
+The slice's budgets are the top's, plus the top's port buffer and channel wire (a
+BUFx2 measured at 36 ps at SS with 3 fF, taken as 40 ps) and 20 ps for the difference in
+clock arrival between the levels. At FF the same buffer is about 17 ps, which leaves a
+hold budget of -5 ps after the offset.
+
+.. list-table:: Slice port budgets (ps, outside the slice)
+   :header-rows: 1
+
+   * - Ports
+     - Top budget
+     - Buffer and wire
+     - Level offset
+     - Slice setup budget
+     - Slice hold budget
+   * - ``npu_*``
+     - 375
+     - 40
+     - 20
+     - 435
+     - -5
+   * - ``axi_*``
+     - 420
+     - 40
+     - 20
+     - 480
+     - -5
+   * - ``tbl_*``, ``cfg_*``, ``bist_*``
+     - one cycle shared
+     -
+     -
+     - 433 (the slice keeps 375, the top 400)
+     - -5
+   * - ``rst_n``
+     - from the top's synchronizer
+     -
+     -
+     - 250
+     - -5
+   * - ``scan_*`` in func
+     - 334 (40% of 833)
+     - 40
+     - 20
+     - 394
+     - -5
+   * - every port in shift and capture
+     - 1600 (40% of 4 ns)
+     - 40
+     - 20
+     - 1660
+     - -5
+
 Functional paths between levels are also timed in shift against staggered edges 800 ps
-apart, so they keep that margin in func.
+apart. The split above keeps that margin: the slice uses 375 ps and the top 400 ps of
+each shared path, so no shift-mode exception is needed.
 
 IR drop
 ~~~~~~~
