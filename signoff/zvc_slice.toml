@@ -73,6 +73,11 @@ sdc = ["constraints/zvc_slice_capture.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
+# The slice is tested where it stands in the top's testbench, whose table banks need their model.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
