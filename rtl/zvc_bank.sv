@@ -164,11 +164,17 @@ module zvc_bank
 
   assign forward = forward_q;
   assign word = forward ? ram_wdata_q : ram_rdata;
-  assign read_code = word[4*merge_nibble_q +: 4];
-
+  // NIBBLE SELECT
+  // Written as a loop over constant slices, which every reader of the RTL takes alike.
   always_comb begin
+    read_code = '0;
     merged = word;
-    merged[4*merge_nibble_q +: 4] = merge_code_q;
+    for (int nibble = 0; nibble < BANK_DATA_W / 4; nibble++) begin
+      if (merge_nibble_q == 4'(nibble)) begin
+        read_code = word[4 * nibble +: 4];
+        merged[4 * nibble +: 4] = merge_code_q;
+      end
+    end
   end
 
   // MACRO PINS

@@ -35,8 +35,10 @@ module zvc_sector_packer
 
   // FIRST BEAT BITMAP
   always_ff @(posedge clk) begin
-    if (valid && !second_beat) begin
-      first_bitmap[index * LANES +: LANES] <= nonzero;
+    for (int chunk = 0; chunk < BEAT_CHUNKS; chunk++) begin
+      if (valid && index == CHUNK_W'(chunk)) begin
+        first_bitmap[chunk * LANES +: LANES] <= nonzero;
+      end
     end
   end
 
