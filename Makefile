@@ -1,6 +1,7 @@
 PNR_THREADS ?= 4
 PNR_SEED ?= 1
 export PNR_THREADS PNR_SEED
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 include tools/pnr.mk
@@ -12,8 +13,8 @@ zvc_slice_SDC := constraints/zvc_slice_func.sdc
 zvc_top_SDC := constraints/zvc_top_func.sdc
 COMMON_TCL := $(wildcard flow/common/*.tcl) tools/pnr_stage.tcl tools/pnr.mk
 
-.PHONY: all synth floorplan scan-swap pdn place picture ci-flow check-floorplan ci FORCE
-all: place
+.PHONY: all synth floorplan scan-swap pdn place views picture check-floorplan ci FORCE
+all: place views
 
 # CONTENT STAMPS
 # build/ outlives the checkout, so stages follow the content of their inputs, not their dates. A
@@ -27,7 +28,7 @@ endef
 # STAGES OF ONE LEVEL
 # $(call level_stages,LEVEL,VIEWS): VIEWS are read by every stage
 define level_stages
-$(1)_SETTINGS := flow/$(1)/config.tcl $$(COMMON_TCL) $$($(1)_SDC) $(2)
+$(1)_SETTINGS := flow/$(1)/config.tcl $$(COMMON_TCL) $$($(1)_SDC) constraints/scan_en_flow.sdc $(2)
 
 $$($(1)_DIR)/2_floorplan.sum: $$($(1)_DIR)/synth.v flow/$(1)/floorplan.tcl $$($(1)_SETTINGS) FORCE
 	$$(stamp)
@@ -65,32 +66,49 @@ $(zvc_slice_DIR)/abstract.sum: $(zvc_slice_DIR)/3_place.odb flow/zvc_slice/abstr
 	$(stamp)
 $(zvc_slice_DIR)/zvc_slice.lef: $(zvc_slice_DIR)/abstract.sum
 	$(call pnr_stage,zvc_slice,abstract)
-$(zvc_slice_DIR)/zvc_slice_slow.lib: $(zvc_slice_DIR)/zvc_slice.lef
 
-.PHONY: zvc_slice-abstract
+# One session for each corner's timing view.
+define corner_view
+$(zvc_slice_DIR)/timing_$(1).sum: $(zvc_slice_DIR)/3_place.odb flow/zvc_slice/timing_view.tcl $(zvc_slice_SETTINGS) FORCE
+	$$(stamp)
+$(zvc_slice_DIR)/zvc_slice_$(1).lib: $(zvc_slice_DIR)/timing_$(1).sum
+	$$(call pnr_stage,zvc_slice,timing_view,$(1))
+endef
+CORNERS := slow typical fast
+$(foreach corner,$(CORNERS),$(eval $(call corner_view,$(corner))))
+SLICE_VIEWS := $(zvc_slice_DIR)/zvc_slice.lef $(foreach corner,$(CORNERS),$(zvc_slice_DIR)/zvc_slice_$(corner).lib)
+
+.PHONY: zvc_slice-abstract zvc_slice-views
 zvc_slice-abstract: $(zvc_slice_DIR)/zvc_slice.lef
+zvc_slice-views: $(SLICE_VIEWS)
 
 synth: zvc_slice-synth zvc_top-synth
 floorplan: zvc_slice-floorplan zvc_top-floorplan
 scan-swap: zvc_slice-scan-swap zvc_top-scan-swap
 pdn: zvc_slice-pdn zvc_top-pdn
 place: zvc_slice-place zvc_top-place
+views: zvc_slice-views
 
 # CHECKS
 check-floorplan: $(zvc_slice_DIR)/3_place.odb
 	$(call pnr_script,zvc_slice,scripts/check_floorplan.tcl)
 
-ci-flow: zvc_slice-place
-
 # CI
-# The slice is placed and checked, and its placed netlist proved against the RTL. The top is held to
-# its constraints on the synthesized netlist only.
-ci: ci-flow check-floorplan
-	signoff run signoff/zvc_slice.toml --only lock,design,bench
-	signoff run signoff/zvc_top.toml --only lock,design,bench
-	signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def
-	signoff run signoff/zvc_top.toml --early $(zvc_top_DIR)/synth.v
+# Steps run in this order and the first failure ends the run. The slice is placed, checked and proved
+# against the RTL. The bench runs at both levels, and its mutants at the slice, where the bench
+# catches enough of them. The top is held to its constraints on its synthesized netlist and the
+# slice's views.
+SIGNOFF_JOBS ?= 4
+CI_DIR ?= build/ci
+ci:
+	$(MAKE) zvc_slice-place
+	$(MAKE) check-floorplan
 	$(MAKE) eqcheck-zvc_slice EQCHECK_NETLIST=$(zvc_slice_DIR)/3_place.v
+	signoff run signoff/zvc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice
+	signoff run signoff/zvc_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top
+	signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice_early
+	$(MAKE) zvc_slice-views $(zvc_top_DIR)/synth.v
+	signoff run signoff/zvc_top.toml --early $(zvc_top_DIR)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top_early
 
 # PICTURES
 # OpenROAD draws the placed DEF, since it cannot read the placer's own database. Cells show only at

@@ -78,6 +78,12 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "cfg_base[0]", "cfg_base[1]", "cfg_base[2]", "cfg_base[3]", "cfg_base[4]", "cfg_base[5]", "cfg_base[6]", "npu_st_last"]
+reason = "every write has ID 0, so BID is not needed. Lines are 128-byte aligned, so the base takes address bits 39:7 only. The slice counts the two beats of a store itself, and the interface leaves a misplaced st_last undefined"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -64,6 +64,17 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizers, so the tester drives every flop's reset from the pins between clock pulses"
 
+# CONSTANT OUTPUTS AND UNREAD INPUTS
+[[allow]]
+what = "constant_output"
+names = ["axi*_awid", "axi*_awsize", "axi*_awburst", "axi*_arsize", "axi*_arburst"]
+reason = "every write has ID 0, and every access is one or two 64-byte INCR beats, so these AXI4 fields are fixed and driven by tie cells at the top"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32 bits wide and the register port takes word addresses, so the two low bits of the byte address are ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -11,13 +11,21 @@ foreach macro {fakeram7_64x256 fakeram_256x64} {
   read_lef $lef_dir/$macro.lef
 }
 
-# SLOW CORNER LIBERTY
+# LIBERTY OF ONE CORNER
+# Stages run at the slow corner. The slice's timing views take one corner a session, because with
+# several loaded every view gets the slow clock-to-output.
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set corner_code [dict get {slow SS typical TT fast FF} $corner]
 foreach flavor {RVT LVT SLVT} {
-  foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
-                 SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $flavor] $group]
+  foreach group {AO_%_@_nldm_211120.lib.gz INVBUF_%_@_nldm_220122.lib.gz OA_%_@_nldm_211120.lib.gz
+                 SEQ_%_@_nldm_220123.lib SIMPLE_%_@_nldm_211120.lib.gz} {
+    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $flavor @ $corner_code] $group]
   }
 }
+# The macros have one typical view, read at every corner.
 foreach macro {fakeram7_64x256 fakeram_256x64} {
   read_liberty $lib_dir/$macro.lib
 }

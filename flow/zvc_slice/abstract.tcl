@@ -3,12 +3,6 @@ source flow/zvc_slice/config.tcl
 set build $::env(BUILD_DIR)
 load_stage $build/3_place.odb
 
-# TIMING VIEW
-# One corner, read from the slow Liberty alone. The constraints give the clock port no driving
-# cell, which the model would otherwise add to every arc.
-estimate_parasitics -placement
-write_timing_model -library_name zvc_slice_slow $build/zvc_slice_slow.lib
-
 # ABSTRACT
 # Every layer in use is blocked over the whole slice, then M6 is opened again in the bands, where
 # the top's buses cross.

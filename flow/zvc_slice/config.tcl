@@ -39,3 +39,4 @@ set scan_clock "clk rising; scan_clk_sS at the top, where these are chains 8+8S 
 # PLACEMENT
 set place_density 0.60
 set max_fanout 32
+set setup_margin 10                 ;# ps kept in hand for the clock tree and routing

@@ -6,6 +6,7 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 load_stage $build/2_pdn.odb
+read_sdc constraints/scan_en_flow.sdc
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $::env(PNR_SEED)
@@ -20,7 +21,9 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 # to give it a buffer tree.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
+buffer_ports
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 check_macros

@@ -10,7 +10,7 @@ set table_utilization 0.50          ;# the top's own cells over the free part of
 set block_grid 2.16                 ;# common step of the rows and of the M4 and M5 tracks
 
 # PINS
-set north_pins {npu*}
+set north_pins {npu* scan_in* scan_out*}   ;# scan ports of chains 8 and up, beside their slices
 set south_pins {axi* clk_* rst_* scan_*}
 set west_pins {reg_*}
 set pin_layer_vertical M5
@@ -42,3 +42,4 @@ set scan_clock "scan_clk_top rising, the first of the five phases"
 # PLACEMENT
 set place_density 0.60
 set max_fanout 32
+set setup_margin 10                 ;# ps kept in hand for the clock tree and routing

@@ -95,8 +95,24 @@ foreach name $slices index {0 1 2 3} x $slice_x {
   set_io_pin_constraint -pin_names [get_ports axi${index}_*] -region bottom:$span
 }
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
+
+# The scan ports of a slice's chains stand on the north edge over the channel beside its pin edge,
+# near its scan pins. In the table column they were up to 300 um from the outer slices, too far for
+# the test port budget in the functional mode.
+set top_test_ports [get_ports {clk_* rst_* scan_mode scan_en}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  lappend top_test_ports {*}[get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
+}
+foreach index {0 1 2 3} x $slice_x orientation {R0 R0 MY MY} {
+  set channel_x [expr {$orientation eq "R0" ? $x + $slice_width : $x - $channel}]
+  set ports {}
+  for {set chain [expr {$scan_chains * ($index + 1)}]} {$chain < $scan_chains * ($index + 2)} {incr chain} {
+    lappend ports {*}[get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
+  }
+  set_io_pin_constraint -pin_names $ports -region [format "top:%.3f-%.3f" $channel_x [expr {$channel_x + $channel}]]
+}
 set table_span [format "%.3f-%.3f" $table_x [expr {$table_x + $table_width}]]
-set_io_pin_constraint -pin_names [get_ports {clk_* rst_* scan_*}] -region bottom:$table_span
+set_io_pin_constraint -pin_names $top_test_ports -region bottom:$table_span
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 
 # ROWS AND TAPS

@@ -7,6 +7,7 @@ set reports $build/reports
 file mkdir $reports
 read_liberty $::env(SLICE_DIR)/zvc_slice_slow.lib
 load_stage $build/2_pdn.odb
+read_sdc constraints/scan_en_flow.sdc
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $::env(PNR_SEED)
@@ -21,7 +22,9 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 # to give it a buffer tree.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
+buffer_ports
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 check_macros
