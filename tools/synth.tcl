@@ -38,7 +38,9 @@ set_thread_count $threads
 # The write queue and holding buffers are flop arrays of a few kilobits. Every real memory is a macro.
 set_memory_limit 16384
 
-read_sdc -read_dir /opt/signoff $sdc
+foreach file $sdc {
+  read_sdc -read_dir /opt/signoff $file
+}
 
 # Port budgets count from the mean clock arrival at the registers, so the clocks are ideal here.
 # With the estimated tree they would lose its depth at every output and gain it at every input.

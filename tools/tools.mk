@@ -2,6 +2,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
+# TOOLS THAT CI NEEDS ON THE MACHINE
+CI_TOOLS := gatesyn laypnr eqcheck
+.PHONY: tools-check
+tools-check:
+	@for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
 SYNTH_THREADS ?= 4
 EQCHECK_THREADS ?= 4
 EQCHECK_WALL_S ?= 3600
@@ -24,17 +30,17 @@ SS_LIBS := $(foreach flavor,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(s
 
 # MACRO VIEWS
 SLICE_MACRO_LIBS ?= $(LIB_DIR)/fakeram7_64x256.lib
-TOP_MACRO_LIBS ?= $(LIB_DIR)/fakeram_256x64.lib $(wildcard build/zvc_slice/zvc_slice_slow.lib)
+TOP_MACRO_LIBS ?= $(LIB_DIR)/fakeram_256x64.lib build/zvc_slice/zvc_slice_slow.lib
 
 # SYNTHESIS
-build/zvc_slice/synth.v: $(SLICE_RTL) $(SLICE_MACRO_LIBS) constraints/zvc_slice_func.sdc constraints/zvc_slice_env.sdc tools/synth.tcl
+build/zvc_slice/synth.v: $(SLICE_RTL) $(SLICE_MACRO_LIBS) constraints/zvc_slice_func.sdc constraints/zvc_slice_env.sdc constraints/scan_en_flow.sdc tools/synth.tcl
 	mkdir -p $(@D)
-	gatesyn tools/synth.tcl zvc_slice $(@D) constraints/zvc_slice_func.sdc "$(SS_LIBS) $(SLICE_MACRO_LIBS)" "" $(SLICE_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	gatesyn tools/synth.tcl zvc_slice $(@D) "constraints/zvc_slice_func.sdc constraints/scan_en_flow.sdc" "$(SS_LIBS) $(SLICE_MACRO_LIBS)" "" $(SLICE_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log || true
 
-build/zvc_top/synth.v: $(TOP_RTL) $(TOP_MACRO_LIBS) constraints/zvc_top_func.sdc constraints/zvc_top_env.sdc tools/synth.tcl
+build/zvc_top/synth.v: $(TOP_RTL) $(TOP_MACRO_LIBS) constraints/zvc_top_func.sdc constraints/zvc_top_env.sdc constraints/scan_en_flow.sdc tools/synth.tcl
 	mkdir -p $(@D)
-	gatesyn tools/synth.tcl zvc_top $(@D) constraints/zvc_top_func.sdc "$(SS_LIBS) $(TOP_MACRO_LIBS)" zvc_slice $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
+	gatesyn tools/synth.tcl zvc_top $(@D) "constraints/zvc_top_func.sdc constraints/scan_en_flow.sdc" "$(SS_LIBS) $(TOP_MACRO_LIBS)" zvc_slice $(TOP_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(@D)/synth.log || true
 
 # EQUIVALENCE
