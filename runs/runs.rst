@@ -52,3 +52,25 @@ reached are left empty.
      -
      - 173,533 cells and slices
      - First placement of both levels
+   * - place-2
+     - slice
+     - 16 lanes, ``3f3a13d``
+     - placement
+     - +43.7
+     - 0
+     -
+     - 0
+     -
+     - 16,892 cells and macros
+     - Placement closed at both levels
+   * - place-2
+     - top
+     - 16 lanes, ``3f3a13d``
+     - placement
+     - +18.5
+     - 0
+     -
+     - 0
+     -
+     - 153,998 cells, slices and banks
+     - Placement closed at both levels
