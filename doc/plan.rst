@@ -124,14 +124,17 @@ Slice outline
 The first estimate is 24,000 cells at about 0.15 um2, about 4,500 um2 with scan and
 repair. The four ROB macros add 4 x 33.25 x 46.8 = 6,224 um2. At 46% utilization the
 core is about 23,300 um2, 139 um wide by 167 um tall at 1.2:1. The outline is redone
-from the synthesized netlist and frozen with the RTL.
+from the synthesized netlist and frozen with the RTL. At 16 lanes the slice synthesizes
+to 58,540 cells, 10,572 um2 of cells after placement, so the floorplan stage sizes the die
+to 173.3 um by 207.9 um for 46% at the floorplan.
 
 Top outline
 ~~~~~~~~~~~
 
 Four slices of 139 um, three channels and one table column of about 90 um (two stacks of
 four banks of 16.72 um with logic between), with channels and edge strips of at most
-12 um, give a first estimate of about 700 um by 181 um.
+12 um, give a first estimate of about 700 um by 181 um. With the slice at its present
+size the top is 820.8 um by 229.0 um.
 
 Clocking
 --------
@@ -300,6 +303,9 @@ Top
   synchronizers between them.
 - Register port pins on the west edge, with repeaters in the channels. Channels and
   edge strips are at most 12 um.
+- Each slice's scan pins sit on the north edge over the channel beside that slice, so
+  that they meet the 40% budget of the scan period; from the table column they were up to
+  300 um away.
 - The top routes to M7. M8 and M9 carry power over the whole block from the bumps.
 
 Verification
