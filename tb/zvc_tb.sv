@@ -537,6 +537,12 @@ module zvc_tb;
     final_checks();
     $display("FIGURE lanes %0d", LANES);
     $display("FIGURE lines_per_kcycle %0.1f", $floor(lowest * 10.0) / 10.0);
+
+    // The memory latencies stay inside the ones that the full rate must cover.
+    if (lowest < 0.995 * 1000.0 * LANES / VALUES) begin
+      fail($sformatf("lowest stream moves %0.1f lines per kcycle, below 99.5%% of %0.1f",
+                     lowest, 1000.0 * LANES / VALUES));
+    end
   endtask
 
   // LOAD LATENCY
@@ -638,6 +644,253 @@ module zvc_tb;
     final_checks();
   endtask
 
+  // MODEL COUNTEREXAMPLES
+  // Lines 40 and 48 of slice 0 share word 0 of bank 0, line 168 is word 1 of that bank and
+  // line 41 is in bank 1.
+  function automatic line_t line_with_code(int code);
+    case (code)
+      1: return stimulus.sparse_line(10);
+      2: return stimulus.sparse_line(20);
+      3: return stimulus.sparse_line(36);
+      4: return stimulus.sparse_line(52);
+      CODE_ZERO: return '0;
+      default: return stimulus.sparse_line(64);
+    endcase
+  endfunction
+
+  task automatic settle_line(int line, line_t data);
+    at_negedge();
+    push_store(0, line, data);
+    wait_quiet(3000, $sformatf("store of line %0d", line));
+  endtask
+
+  task automatic expect_idle(bit [3:0] expected, string what);
+    bit [31:0] value;
+    read_register(REG_STATUS, value);
+    if (value[3:0] !== expected) begin
+      fail($sformatf("%s: STATUS.IDLE %h, expected %h", what, value[3:0], expected));
+    end
+  endtask
+
+  typedef enum {NO_WRITE, CLEAR, DISABLE} control_write_t;
+
+  // X1 of line 40 is read for a long time, store S of a new line waits behind it and
+  // loads X2 to X4 follow. The control write, if any, is made while S waits.
+  task automatic store_behind_load(int read_latency, control_write_t action, string what);
+    bit [31:0] value;
+    int        request_cycle;
+    int        loads_before;
+    int        inits_before;
+
+    settle_line(40, line_with_code(2));
+    set_latency(0, read_latency, read_latency, 5, 5);
+    loads_before = stats[0].loads_accepted;
+    inits_before = stats[0].inits_seen;
+    at_negedge();
+    push_load(0, 40);
+    push_store(0, 40, line_with_code(3), 2);
+    for (int i = 0; i < 3; i++) begin
+      push_load(0, 40, 3);
+    end
+    if (action == NO_WRITE) begin
+      wait_quiet(3000, what);
+      return;
+    end
+
+    while (stats[0].loads_accepted < loads_before + 2) begin
+      at_negedge();
+    end
+    if (action == DISABLE) begin
+      set_enable(4'hE);
+      expect_idle(4'hE, $sformatf("%s, S waiting", what));
+      wait_slice_drained(0, 3000, what);
+      expect_idle(4'hF, $sformatf("%s, S released", what));
+      set_enable(4'hF);
+      wait_quiet(3000, what);
+      return;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      cfg[s].init_expected = 1'b1;
+    end
+    write_register(REG_CTRL, 32'hF | TABLE_CLEAR);
+
+    // X3 is taken only after the clear has run
+    for (int poll = 0; poll < 100; poll++) begin
+      request_cycle = core_cycle;
+      read_register(REG_CTRL, value);
+      if (!value[8]) begin
+        break;
+      end
+      if (stats[0].loads_accepted > loads_before + 2 && stats[0].load_accept_cycle > 0
+          && stats[0].load_accept_cycle <= request_cycle) begin
+        fail($sformatf("%s: load taken in cycle %0d, while the clear read pending at %0d",
+                       what, stats[0].load_accept_cycle, request_cycle));
+      end
+    end
+    if (value !== 32'hF) begin
+      fail($sformatf("%s: CTRL %h after the clear", what, value));
+    end
+    wait_quiet(3000, what);
+    if (stats[0].inits_seen != inits_before + 1) begin
+      fail($sformatf("%s: loads after the clear were not held back for the initialization", what));
+    end
+    check_table(0, 40);
+  endtask
+
+  task automatic run_model_cases();
+    line_t zero_line;
+    int    lines_before;
+    int    opening [SLICES];
+    int    progress [SLICES];
+    int    slowest;
+    int    fastest;
+
+    zero_line = '0;
+    set_enable(4'hF);
+
+    // store waiting behind a load
+    store_behind_load(50, NO_WRITE, "store behind a held read");
+
+    // load right behind a RAW store, then behind a ZERO store
+    set_latency(0, 20, 20, 5, 5);
+    settle_line(40, line_with_code(2));
+    at_negedge();
+    push_store(0, 40, line_with_code(0));
+    push_load(0, 40, 2);
+    wait_quiet(3000, "load behind a RAW store");
+    at_negedge();
+    push_store(0, 40, zero_line);
+    push_load(0, 40, 2);
+    wait_quiet(3000, "load behind a ZERO store");
+
+    // store and load in one cycle, then store, load, store on a slow write
+    settle_line(40, line_with_code(2));
+    at_negedge();
+    push_load(0, 40);
+    push_store(0, 40, zero_line);
+    push_load(0, 40, 6);
+    wait_quiet(3000, "ZERO store and load together");
+    set_latency(0, 20, 20, 40, 40);
+    at_negedge();
+    push_store(0, 40, stimulus.sparse_line(60));
+    push_load(0, 40, 2);
+    push_store(0, 40, stimulus.sparse_line(5), 3);
+    wait_quiet(3000, "store, load, store");
+
+    // ZERO store alone, then between two written stores
+    set_latency(0, 20, 20, 5, 5);
+    lines_before = stats[0].stores_accepted;
+    at_negedge();
+    push_store(0, 40, zero_line);
+    wait_quiet(3000, "ZERO store alone");
+    expect_register(reg_store_lines(0), lines_before + 1, "STORE_LINES after a ZERO store");
+    expect_idle(4'hF, "ZERO store alone");
+    at_negedge();
+    push_load(0, 40);
+    push_store(0, 41, line_with_code(3));
+    push_store(0, 40, zero_line);
+    push_store(0, 42, line_with_code(1));
+    push_load(0, 41, 8);
+    push_load(0, 40);
+    push_load(0, 42);
+    wait_quiet(3000, "ZERO store between written stores");
+
+    // write response long after the table update
+    set_latency(0, 20, 20, 60, 60);
+    at_negedge();
+    push_store(0, 40, stimulus.sparse_line(10));
+    push_load(0, 40, 2);
+    wait_quiet(3000, "late write response");
+
+    // table clear, then a disable, while a store waits behind a load
+    store_behind_load(200, CLEAR, "clear while a store waits");
+    store_behind_load(200, DISABLE, "disable while a store waits");
+
+    // stores of two lines of one word, back to back
+    set_latency(0, 20, 20, 1, 1);
+    at_negedge();
+    push_store(0, 40, line_with_code(2));
+    push_store(0, 48, line_with_code(3));
+    push_load(0, 40, 6);
+    push_load(0, 48);
+    wait_quiet(3000, "two updates of one word");
+    check_table(0, 40);
+    check_table(0, 48);
+    at_negedge();
+    push_store(0, 40, zero_line);
+    push_load(0, 40, 2);
+    wait_quiet(3000, "lookup right after the acknowledgement");
+
+    // updates of one word queued behind a busy bank
+    // Slice 0 stores every line of twelve words of bank 0 while the other slices load the
+    // bank in bursts, so its updates wait in the queue and are issued back to back after
+    // each burst. Every line is stored once, so a lost update is not written over later.
+    set_latency_all(10, 30, 5, 10);
+    at_negedge();
+    for (int s = 1; s < SLICES; s++) begin
+      for (int i = 0; i < 120; i++) begin
+        push_store(s, 8 * i + (BANKS - 2 * s), stimulus.any_line(), (i % 12 == 0) ? 60 : 0);
+        push_load(s, 8 * i + (BANKS - 2 * s) + 1024, (i % 12 == 0) ? 60 : 0);
+      end
+    end
+    for (int word = 0; word < 12; word++) begin
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        push_store(0, 128 * word + 8 * nibble, line_with_code(1 + (nibble + word) % 4));
+      end
+    end
+    wait_quiet(6000, "updates of one word at a busy bank");
+    at_negedge();
+    for (int word = 0; word < 12; word++) begin
+      for (int nibble = 0; nibble < 16; nibble++) begin
+        push_load(0, 128 * word + 8 * nibble);
+      end
+    end
+    wait_quiet(3000, "loads of the queued words");
+    check_table(0, 40);
+    check_table(0, 48);
+
+    // all eight ports on bank 0, no slice starved
+    at_negedge();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int i = 0; i < 300; i++) begin
+        push_store(s, 2048 + 8 * i + (BANKS - 2 * s) % BANKS, stimulus.any_line());
+        push_load(s, 5120 + 8 * i + (BANKS - 2 * s) % BANKS);
+      end
+    end
+    wait_cycles(200);
+    for (int s = 0; s < SLICES; s++) begin
+      opening[s] = stats[s].lines_stored + stats[s].lines_loaded;
+    end
+    wait_cycles(1000);
+    slowest = 1 << 30;
+    fastest = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      progress[s] = stats[s].lines_stored + stats[s].lines_loaded - opening[s];
+      slowest = (progress[s] < slowest) ? progress[s] : slowest;
+      fastest = (progress[s] > fastest) ? progress[s] : fastest;
+    end
+    $display("lines moved on bank 0 in 1000 cycles: %0d %0d %0d %0d", progress[0], progress[1], progress[2], progress[3]);
+    if (2 * slowest < fastest) begin
+      fail($sformatf("bank 0 shared unfairly: %0d to %0d lines in 1000 cycles", slowest, fastest));
+    end
+    wait_quiet(20000, "every port on bank 0");
+
+    // lookups placed against the write-back of an update
+    set_latency_all(20, 20, 1, 1);
+    settle_line(48, line_with_code(3));
+    settle_line(168, line_with_code(1));
+    for (int offset = 0; offset < 32; offset++) begin
+      at_negedge();
+      push_store(0, 40, line_with_code(1 + offset % 4));
+      push_load(0, (offset % 2 == 1) ? 168 : 48, offset / 2);
+      wait_quiet(3000, "lookup against a write-back");
+    end
+    check_table(0, 40);
+    check_table(0, 48);
+    check_table(0, 168);
+    set_latency_all(20, 60, 5, 30);
+  endtask
+
   // ORDERING HAZARDS
   task automatic hazard_round(int slice, int line, line_t first, line_t second);
     // store, then load in the next cycle
@@ -679,11 +932,12 @@ module zvc_tb;
     int    bank;
     int    word;
     int    low_bits;
+    int    line;
 
     zero_line = '0;
     set_latency_all(20, 60, 5, 30);
     program_bases();
-    set_enable(4'hF);
+    run_model_cases();
 
     // each pair of formats on its own line of slice 0
     hazard_round(0, 40, stimulus.dense_line(0), stimulus.sparse_line(3));
@@ -761,6 +1015,33 @@ module zvc_tb;
         end
       end
     end
+
+    // a load right behind a store at every depth of the store tracker
+    set_latency_all(20, 40, 150, 150);
+    for (int depth = 0; depth < TRACKER_ENTRIES; depth++) begin
+      at_negedge();
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < depth; i++) begin
+          push_store(s, 6000 + i, stimulus.sparse_line(20));
+        end
+        push_store(s, 6100 + depth, stimulus.any_line());
+        push_load(s, 6100 + depth, 4 * depth + 4);
+      end
+      wait_quiet(3000, "load behind a store in the tracker");
+    end
+
+    // loads right behind stores that alternate between a busy bank and free ones
+    set_latency_all(10, 20, 1, 2);
+    at_negedge();
+    for (int s = 0; s < SLICES; s++) begin
+      low_bits = (BANKS - 2 * s) % BANKS;
+      for (int i = 0; i < 80; i++) begin
+        line = 7500 + 8 * (i / 2) + ((i % 2 == 0) ? low_bits : (low_bits + 1 + i % 7) % BANKS);
+        push_store(s, line, stimulus.any_line());
+        push_load(s, line, 1);
+      end
+    end
+    wait_quiet(20000, "loads behind stores at a busy bank");
 
     $display("slice 0 ordering cases: %0d same-cycle pairs, %0d requests behind an open one of their line",
              stats[0].same_cycle_pairs, stats[0].waits_on_line);
@@ -881,6 +1162,7 @@ module zvc_tb;
     bit [31:0] value;
     int        stable [SLICES][$];
     int        line;
+    int        accepted;
 
     // reset values
     expect_register(REG_CTRL, 0, "CTRL reset value");
@@ -970,6 +1252,29 @@ module zvc_tb;
         check_table(s, stable[s][i]);
       end
     end
+
+    // half a store held back by the NPU keeps the slice busy, and its second beat is
+    // still taken after the slice is disabled
+    accepted = stats[1].stores_accepted;
+    at_negedge();
+    push_store(1, 5300, stimulus.sparse_line(40), 0, 800);
+    while (stats[1].stores_accepted == accepted) begin
+      at_negedge();
+    end
+    set_enable(4'hD);
+    read_register(REG_STATUS, value);
+    if (value[1] !== 1'b0) begin
+      fail($sformatf("STATUS %h: slice 1 holds the first beat of a store but reads idle", value));
+    end
+    wait_slice_drained(1, 2000, "second beat after the disable");
+    read_register(REG_STATUS, value);
+    if (value[1] !== 1'b1) begin
+      fail($sformatf("STATUS %h: slice 1 not idle after its last store", value));
+    end
+    set_enable(4'hF);
+    at_negedge();
+    push_load(1, 5300);
+    wait_quiet(3000, "load of the store taken while disabled");
 
     // disable slice 1 mid-stream: it finishes its lines and becomes idle
     at_negedge();
@@ -1131,6 +1436,18 @@ module zvc_tb;
     final_checks(0, 0, 1'b1);
   endtask
 
+  function automatic bit contains(string text, string pattern);
+    if (pattern.len() == 0) begin
+      return 1'b0;
+    end
+    for (int i = 0; i + pattern.len() <= text.len(); i++) begin
+      if (text.substr(i, i + pattern.len() - 1) == pattern) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic run_bist_fault();
     string     fault;
     bit [31:0] expected;
@@ -1138,21 +1455,16 @@ module zvc_tb;
     bit [31:0] control;
     int        line;
 
+    // The memory models fault every instance whose path contains the pattern, so
+    // 1.u_macro, for example, takes bank 1 and sector macro 1 of every slice.
     expected = 0;
     void'($value$plusargs("ram_fault=%s", fault));
     for (int b = 0; b < BANKS; b++) begin
-      if (fault == $sformatf("u_bank%0d", b)) begin
-        expected[b] = 1'b1;
-      end
+      expected[b] = contains($sformatf("u_table.u_bank%0d.u_macro", b), fault);
     end
     for (int s = 0; s < SLICES; s++) begin
-      if (fault == $sformatf("u_slice%0d", s)) begin
-        expected[8 + 4*s +: 4] = 4'hF;
-      end
       for (int k = 0; k < 4; k++) begin
-        if (fault == $sformatf("u_sector%0d", k)) begin
-          expected[8 + 4*s + k] = 1'b1;
-        end
+        expected[8 + 4*s + k] = contains($sformatf("u_slice%0d.u_rob.u_sector%0d.u_macro", s, k), fault);
       end
     end
     if (expected == 0) begin
@@ -1289,8 +1601,11 @@ module zvc_tb;
   endtask
 
   // SCAN SHIFT
+  // A zero delay is left out because Verilator then misses the clock edge that follows it.
   task automatic scan_clock(int index, real phase, int periods);
-    #(phase);
+    if (phase > 0.0) begin
+      #(phase);
+    end
     repeat (periods) begin
       case (index)
         0: scan_clk_top = 1'b1;
@@ -1311,10 +1626,37 @@ module zvc_tb;
     end
   endtask
 
+  task automatic scan_pulse(int index);
+    #(4.0);
+    scan_clock(index, 0.0, 1);
+    #(4.0);
+  endtask
+
+  function automatic bit [7:0] slice_handshakes(int slice);
+    case (slice)
+      0: return {npu0_st_ready, npu0_ldreq_ready, npu0_ld_valid, axi0_awvalid, axi0_wvalid, axi0_bready, axi0_arvalid, axi0_rready};
+      1: return {npu1_st_ready, npu1_ldreq_ready, npu1_ld_valid, axi1_awvalid, axi1_wvalid, axi1_bready, axi1_arvalid, axi1_rready};
+      2: return {npu2_st_ready, npu2_ldreq_ready, npu2_ld_valid, axi2_awvalid, axi2_wvalid, axi2_bready, axi2_arvalid, axi2_rready};
+      default: return {npu3_st_ready, npu3_ldreq_ready, npu3_ld_valid, axi3_awvalid, axi3_wvalid, axi3_bready, axi3_arvalid, axi3_rready};
+    endcase
+  endfunction
+
   task automatic run_shift();
     localparam int PERIODS = 400;
 
     expect_register(REG_STATUS, 32'hF, "STATUS before scan");
+
+    // slices enabled and a read held at its acknowledge, so that a reset shows
+    program_bases();
+    set_enable(4'hF);
+    cfg_step();
+    reg_write = 1'b0;
+    reg_addr = REG_STATUS;
+    reg_req = 1'b1;
+    for (int wait_edges = 0; wait_edges < 20 && reg_ack !== 1'b1; wait_edges++) begin
+      cfg_step();
+    end
+    wait_cycles(4);
     clocks_on = 1'b0;
     #(20.0);
     scan_mode = 1'b1;
@@ -1344,6 +1686,27 @@ module zvc_tb;
     #(4.0);
     scan_en = 1'b0;
     #(4.0);
+
+    // In scan mode the reset pins reach the flops directly, so a capture pulse of each
+    // level takes its outputs low. reg_rdata follows one edge later, as in function.
+    if (reg_ack !== 1'b1 || reg_rdata === '0 || slice_handshakes(0)[7:6] !== 2'b11) begin
+      fail($sformatf("reg_ack %b reg_rdata %h, slice 0 handshakes %b before the reset in scan mode",
+                     reg_ack, reg_rdata, slice_handshakes(0)));
+    end
+    rst_core_n = 1'b0;
+    rst_cfg_n = 1'b0;
+    scan_pulse(0);
+    scan_pulse(0);
+    if (reg_ack !== 1'b0 || reg_rdata !== '0) begin
+      fail($sformatf("reg_ack %b reg_rdata %h after reset pulses of scan_clk_top", reg_ack, reg_rdata));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      scan_pulse(s + 1);
+      if (slice_handshakes(s) !== '0) begin
+        fail($sformatf("slice %0d handshake outputs %b after a reset pulse of its scan clock", s, slice_handshakes(s)));
+      end
+    end
+    reg_req = 1'b0;
     scan_mode = 1'b0;
   endtask
 

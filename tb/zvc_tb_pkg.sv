@@ -64,6 +64,8 @@ package zvc_tb_pkg;
     int reads_overtaking;    // bursts started before an older one
     int reads_interleaved;   // bursts started while another is half sent
     int loads_timed;
+    int load_accept_cycle;   // latest acceptance of each kind
+    int store_accept_cycle;
     bit quiet;               // nothing to send and nothing outstanding
     bit drained;             // nothing outstanding, requests may wait at the pins
   } agent_stats_t;

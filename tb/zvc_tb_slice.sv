@@ -268,6 +268,7 @@ module zvc_tb_slice
     load_serial++;
     accepted_load_line = line;
     stats[SLICE].loads_accepted++;
+    stats[SLICE].load_accept_cycle = cycle;
   endfunction
 
   function automatic void accept_store(int line, beat_t first);
@@ -287,6 +288,7 @@ module zvc_tb_slice
     store_record = stores.size() - 1;
     last_store[line] = store_record;
     stats[SLICE].stores_accepted++;
+    stats[SLICE].store_accept_cycle = cycle;
   endfunction
 
   function automatic void complete_store(beat_t second);
