@@ -69,7 +69,7 @@
       "+test=reset_cfg",
       "+test=regs",
       "+test=bist",
-      "+test=bist_fault +ram_fault=u_bank5",
+      "+test=bist_fault +ram_fault=1.u_macro",
       "+test=axi_err",
       "+test=backpressure",
       "+test=shift"
