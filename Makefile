@@ -105,7 +105,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) eqcheck-zvc_slice EQCHECK_NETLIST=$(zvc_slice_DIR)/3_place.v
 	signoff run signoff/zvc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice
-	signoff run signoff/zvc_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top
+	signoff run signoff/zvc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top
 	signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice_early
 	$(MAKE) zvc_slice-views $(zvc_top_DIR)/synth.v
 	signoff run signoff/zvc_top.toml --early $(zvc_top_DIR)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top_early
