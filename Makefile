@@ -125,3 +125,6 @@ $(zvc_slice_DIR)/zvc_slice.png: $(zvc_slice_DIR)/3_place.odb scripts/layout_pict
 	$(call draw_picture,)
 $(zvc_top_DIR)/zvc_top.png: $(zvc_top_DIR)/3_place.odb scripts/layout_picture.tcl
 	$(call draw_picture,$(abspath $(zvc_slice_DIR)/zvc_slice.lef))
+
+# LATER STAGES
+include flow/late.mk
