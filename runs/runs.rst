@@ -74,3 +74,14 @@ reached are left empty.
      -
      - 153,998 cells, slices and banks
      - Placement closed at both levels
+   * - signoff-1
+     - slice
+     - 16 lanes, before ``74bf13a``
+     - sign-off
+     - +24.2
+     - 0
+     - +8.1 ps
+     - 0
+     - 4
+     - 36,026 die
+     - First whole sign-off of the slice
