@@ -76,7 +76,7 @@ reached are left empty.
      - Placement closed at both levels
    * - signoff-1
      - slice
-     - 16 lanes, before ``74bf13a``
+     - 16 lanes, ``b35e45a``
      - sign-off
      - +24.2
      - 0

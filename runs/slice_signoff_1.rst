@@ -3,10 +3,9 @@ First whole sign-off of the slice
 
 The slice went from placement through the clock tree, routing and the final stage in
 about 80 s, and we ran the whole sign-off on that layout (95 minutes on a shared
-machine). The layout came from the netlist synthesized at ``f198515`` plus the slice's
-registered-reset commit, before the bitmap and nibble selects were rewritten; the
-router's last four markers were left in, so the final database was written by hand from
-the routed one. Verdict: SIGNOFF FAIL, with 22 checks passing.
+machine). The layout came from the netlist synthesized from the RTL of ``b35e45a``,
+before the bitmap and nibble selects were rewritten in ``bc0364f``. The router left four
+markers, so the final database was written by hand from the routed one. Verdict: SIGNOFF FAIL, with 22 checks passing.
 
 .. list-table::
    :header-rows: 1
