@@ -128,3 +128,6 @@ $(zvc_top_DIR)/zvc_top.png: $(zvc_top_DIR)/3_place.odb scripts/layout_picture.tc
 
 # LATER STAGES
 include flow/late.mk
+
+# OWN TARGET CHECKS
+include flow/checks.mk
