@@ -32,7 +32,7 @@ ran a slice layout synthesized from the RTL of `b35e45a`.
 | SLVT share at each level | at most 32% | slice 3.3%, top 3.5% | met at placement | place-2 |
 | Hold buffers at each level | under 10% of cell area | slice 1.8% | slice met, top open | signoff-1 |
 | Slice outline | 1.2:1 at 46% utilization | 173.3 x 207.9 um, 46% at the floorplan | met | place-2 |
-| Top channels | at most 12 um | 10.8 to 11.9 um by construction, no check script yet | open | first placement |
+| Top channels and edge strips | at most 12 um | channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan` on place-2 |
 | Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 1.22% (VDD) | failed | signoff-1 |
 | Static IR drop, shift | as above | not run | open | |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,540 and 21,424 (ceilings 72,000 and 42,000) | above estimate | place-2 |
