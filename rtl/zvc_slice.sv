@@ -111,6 +111,8 @@ module zvc_slice
   logic                   ld_valid;
   logic                   awvalid;
   logic                   wvalid;
+  logic                   wlast;
+  logic                   ld_last;
   logic                   arvalid;
   logic                   rready;
 
@@ -191,6 +193,11 @@ module zvc_slice
   assign axi_bready = slice_rst_n;
   assign axi_arvalid = slice_rst_n & arvalid;
   assign axi_rready = slice_rst_n & rready;
+
+  // The last flags load from queue and line registers that hold no reset, so they follow
+  // their valid to keep every control output known after reset.
+  assign npu_ld_last = npu_ld_valid & ld_last;
+  assign axi_wlast = axi_wvalid & wlast;
 
   // PORTS AND ADMISSION
   zvc_slice_admit u_admit (
@@ -302,7 +309,7 @@ module zvc_slice
     .axi_wready   (axi_wready),
     .axi_wdata    (axi_wdata),
     .axi_wstrb    (axi_wstrb),
-    .axi_wlast    (axi_wlast)
+    .axi_wlast    (wlast)
   );
 
 
@@ -416,7 +423,7 @@ module zvc_slice
     .npu_ld_ready (npu_ld_ready),
     .npu_ld_line  (npu_ld_line),
     .npu_ld_data  (npu_ld_data),
-    .npu_ld_last  (npu_ld_last),
+    .npu_ld_last  (ld_last),
     .rewind       (rewind),
     .rewind_ptr   (rewind_ptr),
     .deliver      (deliver),
