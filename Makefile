@@ -5,6 +5,7 @@ export PNR_THREADS PNR_SEED
 
 include tools/tools.mk
 include tools/pnr.mk
+include tools/sims.mk
 -include model/model.mk
 
 zvc_slice_DIR ?= build/zvc_slice
