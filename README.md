@@ -36,6 +36,7 @@ ran a slice layout synthesized from the RTL of `b35e45a`.
 | Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 1.22% (VDD) | failed | signoff-1 |
 | Static IR drop, shift | as above | not run | open | |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,540 and 21,424 (ceilings 72,000 and 42,000) | above estimate | place-2 |
+| No control output unknown after reset | four-state simulation | none unknown (2,983 cycles, both resets alone in traffic) | met | `check-xprop` at `abe3027` |
 | BIST on the final netlist | passes | passes with the slice's final netlist; top not routed | slice met, top open | signoff-1 |
 | Mutants caught, each level | 26 of 30 and 14 of 20 in control | top 27 and 19, slice 30 and 17 | met | mutant runs at `35fc01b` |
 | Coverage, each level | 90% of lines and branches | top 99.85% and 99.82%, slice 99.74% and 99.68% | met | coverage runs at `35fc01b` |
@@ -53,8 +54,9 @@ Open, with the misses listed in `signoff/pending`:
 - The design is **not signed off**. The slice's first whole sign-off (signoff-1) failed on
   four M4 markers where the macros stack, on IR drop under the south M6 band, and on the
   testbench's shift run on scan-stitched netlists. Fixes for each are under way.
-- The top has not been through clock tree, routing or a whole sign-off, and the flat
-  timing, scan shift simulation and four-state reset scripts are not written yet.
+- The top has not been through clock tree, routing or a whole sign-off. The flat timing
+  script across the hierarchy is not written, and the scan shift check has run on the
+  slice's final netlist only (8 chains, 16,002 flops, pass).
 - RTL freeze has not been declared.
 - Both levels are well above their cell estimates; see the first synthesis record.
 
