@@ -12,7 +12,7 @@ set band_share [expr {1.0 / 3.0}]
 set band_clearance 0.128            ;# two M6 tracks, above the wide-wire spacing, between a band and its straps
 
 # POWER GRID
-set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m5_straps {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3}    ;# half the M6 pitch, for the edge rows and those under bands
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5}
 set rob_m5_straps {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
 

@@ -56,8 +56,10 @@ set macros [lsort -dictionary [lmap inst $macros {$inst getName}]]
 set macro_width [microns [[[$block findInst [lindex $macros 0]] getMaster] getWidth]]
 set macro_height [microns [[[$block findInst [lindex $macros 0]] getMaster] getHeight]]
 set lower_y [expr {round($macro_bottom / $macro_grid) * $macro_grid}]
+# The upper macro stands two M4 tracks above the lower one. Abutted, its rd_out[0] pin lay 48 nm
+# from the lower macro's M4 obstruction, where the rules want 72 nm.
 set m4_pitch 0.048
-set upper_y [expr {ceil(($lower_y + $macro_height) / $m4_pitch) * $m4_pitch}]
+set upper_y [expr {ceil(($lower_y + $macro_height) / $m4_pitch) * $m4_pitch + 2 * $m4_pitch}]
 set west_x [lindex $core_box 0]
 set east_x [expr {[lindex $core_box 2] - $macro_width}]
 foreach name $macros x [list $west_x $west_x $east_x $east_x] y [list $lower_y $upper_y $lower_y $upper_y] \
@@ -72,23 +74,24 @@ set macro_top [expr {$upper_y + $macro_height}]
 
 # M6 BANDS
 # The top's buses cross the slice on M6 in narrow bands kept off the macro rows, where the M6 straps
-# must stay to feed the macros. Each band spans two strap pitches, so that the strap pair between
-# two bands survives. One band lies along the south edge, under the AXI registers, and the others
-# are stacked above the macros.
+# must stay to feed the macros. Each band spans two strap pitches and sits between two strap pairs,
+# so that the cells under it are fed from both sides. One band lies just above the first pair at the
+# south edge, under the AXI registers, and the others are stacked above the macros.
 set pitch [dict get $m6_straps -pitch]
 set pair [expr {2.0 * [dict get $m6_straps -width] + [dict get $m6_straps -spacing]}]
 set first_pair [expr {[lindex $core_box 1] + [dict get $m6_straps -offset] - [dict get $m6_straps -width] / 2.0}]
 set slot_height [expr {2.0 * $pitch - $pair - 2.0 * $band_clearance}]
 set band_count [expr {int(ceil($band_share * $die_height / $slot_height))}]
 set band_height [expr {$band_share * $die_height / $band_count}]
-set bands [list [list 0.0 $band_height]]
-set pair_index [expr {int(ceil(($macro_top + $halo_y + $band_clearance - $first_pair - $pair) / $pitch))}]
+set north_index [expr {int(ceil(($macro_top + $halo_y + $band_clearance - $first_pair - $pair) / $pitch))}]
+set bands {}
+set pair_index 0
 while {[llength $bands] < $band_count} {
-  set low [expr {$first_pair + $pair_index * $pitch + $pair + $band_clearance}]
-  lappend bands [list $low $band_height]
-  incr pair_index 2
+  lappend bands [list [expr {$first_pair + $pair_index * $pitch + $pair + $band_clearance}] $band_height]
+  set pair_index [expr {$pair_index == 0 ? $north_index : $pair_index + 2}]
 }
-set south_pair [expr {$first_pair + ceil(($band_height + $band_clearance - $first_pair) / $pitch) * $pitch}]
+set low [lindex $bands end 0]
+set south_pair [expr {$first_pair + 2.0 * $pitch}]
 if {$low + $band_height > $die_height || $south_pair + $pair + $band_clearance > $lower_y - $halo_y} {
   error "the M6 bands do not fit beside the macro rows; move the macros or widen the slice"
 }

@@ -23,7 +23,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
 # The macros' rails run on M4 along their whole width. Denser M5 straps over each macro take them up to M6.
-define_pdn_grid -name rob -voltage_domains CORE -macro -cells $macro_master -halo $macro_halo
+# The grid's halo is kept to the macros' own width, so that the core M5 straps beside a stack still
+# reach the rows next to it. With the full halo the east stack's rows hung 5 um from the nearest strap.
+define_pdn_grid -name rob -voltage_domains CORE -macro -cells $macro_master -halo [list 0.0 [lindex $macro_halo 1]]
 add_pdn_stripe -grid rob -layer M5 {*}$rob_m5_straps
 add_pdn_connect -grid rob -layers {M4 M5}
 add_pdn_connect -grid rob -layers {M5 M6}
