@@ -85,3 +85,14 @@ reached are left empty.
      - 4
      - 36,026 die
      - First whole sign-off of the slice
+   * - layout-fix
+     - slice
+     - 16 lanes, ``bf8e88b``
+     - final, GDS
+     - +32.9 (flow)
+     - 0
+     - +11.3 ps (flow)
+     - 0
+     - 0
+     - 36,026 die
+     - Macro spacing and south-band IR of the slice

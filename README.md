@@ -33,7 +33,7 @@ ran a slice layout synthesized from the RTL of `b35e45a`.
 | Hold buffers at each level | under 10% of cell area | slice 1.8% | slice met, top open | signoff-1 |
 | Slice outline | 1.2:1 at 46% utilization | 173.3 x 207.9 um, 46% at the floorplan | met | place-2 |
 | Top channels and edge strips | at most 12 um | channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan` on place-2 |
-| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 1.22% (VDD) | failed | signoff-1 |
+| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.27% (VDD), 0.25% (VSS); top not run | slice met, top open | layout-fix |
 | Static IR drop, shift | as above | not run | open | |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,540 and 21,424 (ceilings 72,000 and 42,000) | above estimate | place-2 |
 | No control output unknown after reset | four-state simulation | none unknown (2,983 cycles, both resets alone in traffic) | met | `check-xprop` at `abe3027` |
@@ -53,7 +53,9 @@ Open, with the misses listed in `signoff/pending`:
 
 - The design is **not signed off**. The slice's first whole sign-off (signoff-1) failed on
   four M4 markers where the macros stack, on IR drop under the south M6 band, and on the
-  testbench's shift run on scan-stitched netlists. Fixes for each are under way.
+  testbench's shift run on scan-stitched netlists. Each is fixed and was shown by the
+  sign-off's own checks run alone (layout-fix, and the coverage and gate-simulation
+  checks of the shift run), but no whole sign-off of the slice has run since.
 - The top has not been through clock tree, routing or a whole sign-off. The flat timing
   script across the hierarchy is not written, and the scan shift check has run on the
   slice's final netlist only (8 chains, 16,002 flops, pass).
