@@ -48,7 +48,9 @@ which it is released. These outputs come from flops next to the pins, so they me
 output budgets. Transfers complete normally up to and including the edge after the reset
 is taken, and are then discarded with everything else in flight. From the next edge on,
 no transfer completes until the reset has been released. ``reg_ack`` may fall one edge
-earlier.
+earlier. While ``scan_mode`` is 1 the reset pins bypass the synchronizers, so a reset is
+taken at the first pulse of the domain's scan clock and the outputs follow one pulse
+later.
 
 Line format
 -----------

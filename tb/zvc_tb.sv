@@ -1643,6 +1643,8 @@ module zvc_tb;
 
   task automatic run_shift();
     localparam int PERIODS = 400;
+    logic [4:0] stitched;   // level 0 is the top, level s+1 slice s
+    logic [5*SCAN_CHAINS-1:0] seen_low;
 
     expect_register(REG_STATUS, 32'hF, "STATUS before scan");
 
@@ -1663,6 +1665,12 @@ module zvc_tb;
     #(4.0);
     scan_en = 1'b1;
     #(4.0);
+
+    // SHIFT
+    // RTL ties every scan_out low, while a stitched level shows its old flop values there,
+    // inverted once per flop. A level with any high scan_out bit has lost its state.
+    stitched = '0;
+    seen_low = '0;
     fork
       scan_clock(0, 0.0, PERIODS);
       scan_clock(1, 0.8, PERIODS);
@@ -1679,6 +1687,12 @@ module zvc_tb;
                                    axi0_arvalid, axi1_arvalid, axi2_arvalid, axi3_arvalid})) begin
             fail($sformatf("unknown output in scan shift period %0d", p));
           end
+          seen_low |= ~scan_out;
+          for (int level = 0; level < 5; level++) begin
+            if (scan_out[SCAN_CHAINS*level +: SCAN_CHAINS] !== '0) begin
+              stitched[level] = 1'b1;
+            end
+          end
           #(4.0);
         end
       end
@@ -1686,24 +1700,43 @@ module zvc_tb;
     #(4.0);
     scan_en = 1'b0;
     #(4.0);
+    $display("scan levels with stitched chains %b", stitched);
 
-    // In scan mode the reset pins reach the flops directly, so a capture pulse of each
-    // level takes its outputs low. reg_rdata follows one edge later, as in function.
-    if (reg_ack !== 1'b1 || reg_rdata === '0 || slice_handshakes(0)[7:6] !== 2'b11) begin
-      fail($sformatf("reg_ack %b reg_rdata %h, slice 0 handshakes %b before the reset in scan mode",
-                     reg_ack, reg_rdata, slice_handshakes(0)));
+    // A live chain alternates wherever its flops agree, so a scan_out bit that stays
+    // high for the whole shift is stuck.
+    if (~seen_low !== '0) begin
+      fail($sformatf("scan_out %h high through the whole shift", ~seen_low));
     end
+
+    // STATE BEFORE THE RESET
+    // Only a level without chains still holds the read and the enabled slices.
+    if (!stitched[0] && (reg_ack !== 1'b1 || reg_rdata === '0)) begin
+      fail($sformatf("reg_ack %b reg_rdata %h before the reset in scan mode", reg_ack, reg_rdata));
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (!stitched[s + 1] && slice_handshakes(s)[7:6] !== 2'b11) begin
+        fail($sformatf("slice %0d handshakes %b before the reset in scan mode", s, slice_handshakes(s)));
+      end
+    end
+
+    // RESET IN SCAN MODE
+    // The reset pins bypass the synchronizers, so the reset is taken at the first capture
+    // pulse. reg_ack is low from that edge and reg_rdata clears one edge later.
     rst_core_n = 1'b0;
     rst_cfg_n = 1'b0;
     scan_pulse(0);
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("reg_ack %b after the first reset pulse of scan_clk_top", reg_ack));
+    end
     scan_pulse(0);
     if (reg_ack !== 1'b0 || reg_rdata !== '0) begin
       fail($sformatf("reg_ack %b reg_rdata %h after reset pulses of scan_clk_top", reg_ack, reg_rdata));
     end
     for (int s = 0; s < SLICES; s++) begin
       scan_pulse(s + 1);
+      scan_pulse(s + 1);
       if (slice_handshakes(s) !== '0) begin
-        fail($sformatf("slice %0d handshake outputs %b after a reset pulse of its scan clock", s, slice_handshakes(s)));
+        fail($sformatf("slice %0d handshake outputs %b after reset pulses of its scan clock", s, slice_handshakes(s)));
       end
     end
     reg_req = 1'b0;
