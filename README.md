@@ -17,8 +17,9 @@ facing the centre, the M6 bands left to the top (blue), NPU pins north and AXI4 
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded under `runs/`. The bench
-figures are from the testbench at `0354a8f`; place-2 ran the RTL of `3f3a13d`; signoff-1
-ran a slice layout synthesized from the RTL of `b35e45a`.
+figures are from the testbench at `6b76d4c`; place-2 ran the RTL of `3f3a13d`; signoff-1
+ran a slice layout synthesized from the RTL of `b35e45a`; layout-fix ran the flow of
+`638c8be`.
 
 | Target | Requirement | Measured | Status | Run |
 |---|---|---|---|---|
@@ -37,9 +38,9 @@ ran a slice layout synthesized from the RTL of `b35e45a`.
 | Static IR drop, shift | as above | not run | open | |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,540 and 21,424 (ceilings 72,000 and 42,000) | above estimate | place-2 |
 | No control output unknown after reset | four-state simulation | none unknown (2,983 cycles, both resets alone in traffic) | met | `check-xprop` at `abe3027` |
-| BIST on the final netlist | passes | passes with the slice's final netlist; top not routed | slice met, top open | signoff-1 |
-| Mutants caught, each level | 26 of 30 and 14 of 20 in control | top 27 and 19, slice 30 and 17 | met | mutant runs at `35fc01b` |
-| Coverage, each level | 90% of lines and branches | top 99.85% and 99.82%, slice 99.74% and 99.68% | met | coverage runs at `35fc01b` |
+| BIST on the final netlist | passes | passes with the slice's final netlist, as do the other eleven runs from three random starts and all ones; top not routed | slice met, top open | gate simulation at `6b76d4c` |
+| Mutants caught, each level | 26 of 30 and 14 of 20 in control | top 27 and 19 (`35fc01b`), slice 30 and 18 (`6b76d4c`) | met | mutant runs, CI |
+| Coverage, each level | 90% of lines and branches | 100% of lines and branches at both levels | met | coverage runs at `6b76d4c` |
 
 ## What is closed and what is open
 
