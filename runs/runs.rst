@@ -87,7 +87,7 @@ reached are left empty.
      - First whole sign-off of the slice
    * - layout-fix
      - slice
-     - 16 lanes, ``bf8e88b``
+     - 16 lanes, flow of ``638c8be``
      - final, GDS
      - +32.9 (flow)
      - 0
