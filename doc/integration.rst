@@ -1,0 +1,66 @@
+Kuching-ZVC integration notes
+=============================
+
+These notes are for the chip team that places the block. Behaviour at the ports is in
+the interface specification; sizes, budgets and the floorplan are in the plan.
+
+Clocks and resets
+-----------------
+
+- ``clk_core`` (1.2 GHz) and ``clk_cfg`` (100 MHz) are independent. The block has no
+  divider or PLL of its own.
+- Each reset pin is synchronized on its own clock for assertion and release, so both
+  pins may be driven asynchronously. The clock of a domain must run while its reset is
+  asserted, or the reset is not taken.
+- ``rst_core_n`` is also the ARESETn of the four AXI4 interfaces. Because assertion is
+  synchronized, the block's AXI ``valid`` outputs can stay high for up to three
+  ``clk_core`` edges after the pin falls, while the subordinates are already in reset.
+  The subordinates must ignore ``valid`` during their own reset, as they do when they
+  hold ``ready`` low. Taking ARESETn from a register of the chip's own, two edges after
+  ``rst_core_n``, removes the overlap.
+
+AXI4
+----
+
+- Only the signals listed in the interface specification are present. The subordinate
+  ties AxLOCK, AxCACHE, AxPROT and AxQOS as stated there.
+- AWID, AWSIZE, AWBURST, ARSIZE and ARBURST are constants driven by the top.
+- BID must be 0, and reads of one ID must return their beats in order.
+- Each slice's region is 1 MiB from its BASE, which is 128-byte aligned. Regions of
+  different slices must not overlap.
+
+Software sequences
+------------------
+
+- After a core reset, write the four BASE registers, then ENABLE. The table is
+  initialized before the first register access completes.
+- A table clear or BIST waits until every slice is idle, so the NPU must keep taking
+  load data. After either, every line reads as RAW.
+- After moving a BASE, clear the table or store every line again.
+
+Test
+----
+
+- ``scan_mode`` is held at 1 for the whole test. The five scan clocks come from the
+  chip's test clock controller, which makes the stagger of 0, 0.8, 1.6, 2.4 and 3.2 ns
+  in shift.
+- Each capture pulses one level's scan clock alone, and one scan period without pulses
+  comes before and after each capture pulse. ``scan_en`` changes only in those periods.
+- The flow writes each level's scan chain description (chain, length, ports, order,
+  clock phase) beside its layout. Every flop of ASAP7's scan cell feeds its inverted
+  output to the next, so a chain inverts at every flop.
+
+Physical
+--------
+
+- NPU streams on the north edge, AXI4 on the south edge, the register port on the west
+  edge. Each slice's scan pins sit on the north edge over the channel beside it.
+- The top routes signals up to M7. M8 and M9 carry power over the whole block.
+- VDD and VSS bumps alternate on one 50 um grid. Only those bumps feed the grid.
+
+Hand-off views
+--------------
+
+The slice's abstract LEF and its timing views at the slow, typical and fast corners are
+written by the flow, one corner a session. GDS is written for the slice. The top's
+routing, GDS, netlist, SPEF and timing views are not built yet.
