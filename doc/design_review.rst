@@ -76,28 +76,28 @@ Findings
      - medium
      - One scan period without pulses before and after each capture pulse;
        ``scan_en`` changes only there.
-     - scan shift simulation through every chain (planned with the first full pass)
+     - scan shift check through every chain of the slice's final netlist (``check-scan-zvc_slice``); the top's chains not yet
    * - R9
      - 1,056 SRAM inputs a slice, 50 ps of hold each, needed about 8.6% of the slice's
        cell area in buffers, 10.4% with shift hold.
      - medium
      - SRAM clock pins on the register tree; the kit's delay cells allowed for hold
        repair; hold buffers counted in the area estimate.
-     - hold-buffer share after the tree and after routing (planned)
+     - hold-cell share (``check-cells``): 1.8% of the slice's cell area after routing (run signoff-1); the top not yet routed
    * - R10
      - At the top, bumps 50 um apart on M9 gave 2.7% drop with one source point a bump,
        against a top share of 1.6%.
      - medium
      - Slice 0.5%, top 1.9%; each bump is a set of source points on the straps under
        its pad.
-     - signoff ir at both levels, func and shift (planned)
+     - signoff ir of the slice in func: 0.27% (run layout-fix); the top and shift mode not yet run
    * - R11
      - Adding the requirement's 4 mW to each ROB macro on top of its Liberty power made
        the macros 199 mW instead of 84.
      - medium
      - Each macro's Liberty power is compared with the requirement's figure in each
        mode, and only a shortfall is added.
-     - IR derivation in the plan; power report (planned)
+     - IR derivation in the plan; the slice's power report gives 13.7 mW for its four macros in the workload (run signoff-1); the comparison with the requirement's figures in each mode is not yet made
    * - R12
      - With the macro band at mid-height the north region was 36.7 um, too little for
        the three cross-lane shifters.
@@ -109,7 +109,7 @@ Findings
      - One 56 um M6 band over the macros left them fed by M5 across 28 um, 1.7% drop.
      - medium
      - Narrow bands of about 9 um off the macro rows, one third of the height in all.
-     - floorplan check; signoff ir of the slice (planned)
+     - floorplan check; signoff ir of the slice: 1.22% with a band at the die edge (signoff-1), 0.27% with the band between strap pairs (layout-fix)
    * - R14
      - The size check allows 1.5 times the locked cells key, so 72,000 cells a slice
        would pass.
@@ -123,7 +123,7 @@ Findings
      - low
      - These paths keep the 800 ps margin in func, or carry a shift-mode exception
        with its reason.
-     - signoff timing in shift (planned)
+     - signoff timing of the slice in shift: hold +8.1 ps, setup +1.97 ns (signoff-1); the top not yet routed
    * - R16
      - Register port pins sampled by ``clk_core`` registers made the 40% budget a
        max-delay exception.
@@ -137,7 +137,7 @@ Findings
      - IR at SS (locked); 99.5% over a steady-state window; port registers within 5%
        of the period of their mean arrival; views from an SDC without the driving cell,
        one corner a session.
-     - signoff clocks and ir; ``workload``; flat timing script (planned)
+     - signoff clocks of the slice: port skew 18.8 ps against 41.65 (signoff-1); ``workload``; flat timing script not yet written
 
 Second reading
 --------------
@@ -167,7 +167,7 @@ Second reading
      - Each capture pulses one level's scan clock alone, so no path between levels is
        launched and captured in one capture. Stated in the test protocol and the scan
        chain description.
-     - capture-mode constraints; scan shift simulation (planned)
+     - capture-mode constraints, whose hold between levels is cut with this reason; integration notes
    * - S3
      - An asynchronous reset dropped ``ready`` at any time in the cycle, into an NPU
        that samples it 375 ps before the edge.
@@ -191,4 +191,4 @@ Second reading
      - medium
      - VDD and VSS alternate on one 50 um grid, only those bumps are sources, and the
        top's M7 to M9 straps and the IR split are sized for 70.7 um.
-     - signoff ir of the top (planned)
+     - the top's floorplan places the alternating grid; signoff ir of the top not yet run
