@@ -46,12 +46,13 @@ build/zvc_top/synth.v: $(TOP_RTL) $(TOP_MACRO_LIBS) constraints/zvc_top_func.sdc
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with every input copied one level below.
-EQCHECK_NETLIST ?= build/zvc_slice/synth.v
+EQUIV_NETLIST ?= build/zvc_slice/synth.v
+EQCHECK_NETLIST = $(EQUIV_NETLIST)
 EQCHECK_DIR := build/zvc_slice/eqcheck
 EQCHECK_LIBS = $(SS_LIBS) $(SLICE_MACRO_LIBS)
 
-.PHONY: eqcheck-zvc_slice
-eqcheck-zvc_slice: $(EQCHECK_NETLIST) build/zvc_slice/synth.v
+.PHONY: equiv-zvc_slice
+equiv-zvc_slice: $(EQCHECK_NETLIST) build/zvc_slice/synth.v
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top zvc_slice $(addprefix --lib ,$(EQCHECK_LIBS)) --remove-port scan_out \
