@@ -104,7 +104,7 @@ CI_DIR ?= build/ci
 ci:
 	$(MAKE) zvc_slice-place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck-zvc_slice EQCHECK_NETLIST=$(zvc_slice_DIR)/3_place.v
+	$(MAKE) equiv-zvc_slice EQUIV_NETLIST=$(zvc_slice_DIR)/3_place.v
 	signoff run signoff/zvc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice
 	signoff run signoff/zvc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top
 	signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice_early

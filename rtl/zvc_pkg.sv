@@ -1,4 +1,4 @@
-// Shared sizes, codes and helpers of the codec.
+// Shared sizes and codes of the codec.
 package zvc_pkg;
 
   // SIZING
