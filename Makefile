@@ -6,6 +6,7 @@ export PNR_THREADS PNR_SEED
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sims.mk
+-include tools/scan.mk
 -include model/model.mk
 
 zvc_slice_DIR ?= build/zvc_slice
@@ -132,3 +133,4 @@ include flow/late.mk
 
 # OWN TARGET CHECKS
 include flow/checks.mk
+-include flow/flat_timing.mk
