@@ -1,0 +1,119 @@
+source flow/common/platform.tcl
+if {$::env(LEVEL) eq "zvc_top"} {
+  read_lef $::env(SLICE_DIR)/zvc_slice.lef
+}
+
+# LAYOUT WITH ITS SCAN DESCRIPTION
+# The reader stops on a flop or pin of the description that the layout lacks.
+read_def $::env(SCAN_LAYOUT)
+set block [ord::get_db_block]
+set errors 0
+proc fail {message} {
+  global errors
+  incr errors
+  if {$errors <= 20} {
+    puts "SCAN DESCRIPTION mismatch: $message"
+  }
+}
+
+# DESCRIPTION TEXT
+set chains {}
+set orders {}
+set current {}
+set inside 0
+set text [open $::env(SCAN_DEF)]
+while {[gets $text line] >= 0} {
+  set words [split [string trim $line]]
+  if {[lindex $words 0] eq "SCANCHAINS"} {
+    set declared [lindex $words 1]
+    set inside 1
+  } elseif {!$inside || [llength $words] == 0} {
+    continue
+  } elseif {[lindex $words 0] eq "END"} {
+    set inside 0
+  } elseif {[lindex $words 0] eq "-"} {
+    set current [lindex $words 1]
+    dict set orders $current {}
+  } elseif {[lrange $words 0 2] eq {+ START PIN}} {
+    dict set chains $current start [lindex $words 3]
+  } elseif {[lrange $words 0 2] eq {+ STOP PIN}} {
+    dict set chains $current stop [lindex $words 3]
+  } elseif {[lindex $words 0] ne "+"} {
+    dict lappend orders $current [lindex $words 0]
+  }
+}
+close $text
+set read_back [lmap chain [[$block getDft] getScanChains] {$chain getName}]
+if {[lsort $read_back] ne [lsort [dict keys $chains]] || [llength $read_back] != $declared} {
+  fail "the layout holds chains {$read_back}, the description {[dict keys $chains]} of $declared"
+}
+
+# SCAN PATH
+# A scan input is followed back through buffers and inverters to the flop or port that drives it.
+# Repair splits long chain links with inverter pairs, and an odd count would break the stated
+# inversion at every flop.
+proc driver {net} {
+  set inverters 0
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list "port [$bterm getName]" $inverters]
+      }
+    }
+    set source {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq {}} {
+      return [list nothing $inverters]
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inverters
+    } elseif {![string match BUF* $master]} {
+      return [list "[$inst getName]/[[$source getMTerm] getName]" $inverters]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc check_link {chain what net expected} {
+  lassign [driver $net] found inverters
+  if {$expected ne {} && $found ne $expected} {
+    fail "$chain: $what comes from $found, not from $expected"
+  } elseif {$inverters % 2} {
+    fail "$chain: $what comes from $found through $inverters inverters"
+  }
+}
+
+set flops 0
+dict for {chain description} $chains {
+  set expected "port [dict get $description start]"
+  foreach name [dict get $orders $chain] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail "$chain: no instance $name"
+      set expected {}
+      continue
+    }
+    check_link $chain "SI of $name" [[$inst findITerm SI] getNet] $expected
+    set expected "[$inst getName]/QN"
+    incr flops
+  }
+  set port [$block findBTerm [dict get $description stop]]
+  if {$port eq "NULL"} {
+    fail "$chain: no port [dict get $description stop]"
+  } else {
+    check_link $chain [$port getName] [$port getNet] $expected
+  }
+}
+
+if {$errors == 0} {
+  puts "SCAN DESCRIPTION PASS: [dict size $chains] chains, $flops flops, read back and traced in $::env(SCAN_LAYOUT)"
+} else {
+  puts "SCAN DESCRIPTION FAIL: $errors mismatches in [dict size $chains] chains"
+  exit 1
+}
