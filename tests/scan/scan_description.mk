@@ -7,7 +7,8 @@ SCAN_DESCRIPTION_DIR := build/scan_description
 .PHONY: scan-description
 scan-description: scripts/scan_description.py
 	$(foreach level,$(SCAN_DESCRIPTION_LEVELS),python3 scripts/scan_description.py $(level) \
-	  --chains $($(level)_DIR)/scan_chains.txt --output-dir $($(level)_DIR)/handoff &&) true
+	  --chains $($(level)_DIR)/scan_chains.txt $(if $(filter zvc_top,$(level)),--slice-chains $(zvc_slice_DIR)/scan_chains.txt) \
+	  --output-dir $($(level)_DIR)/handoff &&) true
 
 # CHECK AGAINST THE LAYOUT
 # A fresh description is written to the check's own folder, spliced into a copy of the level's DEF
@@ -22,7 +23,8 @@ SCAN_DESCRIPTION_OUT ?= $(SCAN_DESCRIPTION_DIR)
 
 define scan_description_check
 	@test -f $(SCAN_DESCRIPTION_LAYOUT_$(1)) || { echo "SCAN DESCRIPTION FAIL: $(SCAN_DESCRIPTION_LAYOUT_$(1)) is missing"; exit 1; }
-	python3 scripts/scan_description.py $(1) --chains $(SCAN_DESCRIPTION_CHAINS_$(1)) --output-dir $(SCAN_DESCRIPTION_OUT)/$(1)
+	python3 scripts/scan_description.py $(1) --chains $(SCAN_DESCRIPTION_CHAINS_$(1)) \
+	  $(if $(filter zvc_top,$(1)),--slice-chains $(SCAN_DESCRIPTION_CHAINS_zvc_slice)) --output-dir $(SCAN_DESCRIPTION_OUT)/$(1)
 	sed '/^END DESIGN/d' $(SCAN_DESCRIPTION_LAYOUT_$(1)) > $(SCAN_DESCRIPTION_OUT)/$(1)/layout_scan.def
 	sed -n '/^SCANCHAINS/,/^END SCANCHAINS/p' $(SCAN_DESCRIPTION_OUT)/$(1)/$(1)_scan.def >> $(SCAN_DESCRIPTION_OUT)/$(1)/layout_scan.def
 	echo "END DESIGN" >> $(SCAN_DESCRIPTION_OUT)/$(1)/layout_scan.def
@@ -45,7 +47,8 @@ SCAN_DESCRIPTION_CASES := $(wildcard tests/cases/scan/description_*.txt)
 .PHONY: check-scan-description-cases
 check-scan-description-cases: scripts/scan_description.py
 	@mkdir -p $(SCAN_DESCRIPTION_DIR); for case in $(SCAN_DESCRIPTION_CASES); do \
-	  if python3 scripts/scan_description.py zvc_top --chains $$case --output-dir $(SCAN_DESCRIPTION_DIR)/cases \
+	  if python3 scripts/scan_description.py zvc_top --chains $$case --slice-chains $(zvc_slice_DIR)/scan_chains.txt \
+	    --output-dir $(SCAN_DESCRIPTION_DIR)/cases \
 	    > $(SCAN_DESCRIPTION_DIR)/case.log 2>&1; then echo "$$case: passed, not caught"; exit 1; fi; \
 	  echo "$$case: $$(tail -1 $(SCAN_DESCRIPTION_DIR)/case.log)"; done
 	mkdir -p $(SCAN_DESCRIPTION_DIR)/swapped_flops

@@ -17,13 +17,14 @@ proc fail {message} {
 }
 
 # DESCRIPTION TEXT
+# An element's own ( IN pin ) and ( OUT pin ) stand before the chain's common scan pins.
 set chains {}
-set orders {}
+set elements {}
 set current {}
 set inside 0
 set text [open $::env(SCAN_DEF)]
 while {[gets $text line] >= 0} {
-  set words [split [string trim $line]]
+  set words [regexp -all -inline {\S+} $line]
   if {[lindex $words 0] eq "SCANCHAINS"} {
     set declared [lindex $words 1]
     set inside 1
@@ -33,13 +34,23 @@ while {[gets $text line] >= 0} {
     set inside 0
   } elseif {[lindex $words 0] eq "-"} {
     set current [lindex $words 1]
-    dict set orders $current {}
+    dict set chains $current {in {} out {}}
+    dict set elements $current {}
+  } elseif {[lrange $words 0 1] eq {+ COMMONSCANPINS}} {
+    regexp {\( IN (\S+) \)} $line -> common_in
+    regexp {\( OUT (\S+) \)} $line -> common_out
+    dict set chains $current in $common_in
+    dict set chains $current out $common_out
   } elseif {[lrange $words 0 2] eq {+ START PIN}} {
     dict set chains $current start [lindex $words 3]
   } elseif {[lrange $words 0 2] eq {+ STOP PIN}} {
     dict set chains $current stop [lindex $words 3]
   } elseif {[lindex $words 0] ne "+"} {
-    dict lappend orders $current [lindex $words 0]
+    set in [dict get $chains $current in]
+    set out [dict get $chains $current out]
+    regexp {\( IN (\S+) \)} $line -> in
+    regexp {\( OUT (\S+) \)} $line -> out
+    dict lappend elements $current [list [lindex $words 0] $in $out]
   }
 }
 close $text
@@ -89,19 +100,20 @@ proc check_link {chain what net expected} {
   }
 }
 
-set flops 0
+set count 0
 dict for {chain description} $chains {
   set expected "port [dict get $description start]"
-  foreach name [dict get $orders $chain] {
+  foreach element [dict get $elements $chain] {
+    lassign $element name in out
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       fail "$chain: no instance $name"
       set expected {}
       continue
     }
-    check_link $chain "SI of $name" [[$inst findITerm SI] getNet] $expected
-    set expected "[$inst getName]/QN"
-    incr flops
+    check_link $chain "$in of $name" [[$inst findITerm $in] getNet] $expected
+    set expected "[$inst getName]/$out"
+    incr count
   }
   set port [$block findBTerm [dict get $description stop]]
   if {$port eq "NULL"} {
@@ -112,7 +124,7 @@ dict for {chain description} $chains {
 }
 
 if {$errors == 0} {
-  puts "SCAN DESCRIPTION PASS: [dict size $chains] chains, $flops flops, read back and traced in $::env(SCAN_LAYOUT)"
+  puts "SCAN DESCRIPTION PASS: [dict size $chains] chains, $count elements, read back and traced in $::env(SCAN_LAYOUT)"
 } else {
   puts "SCAN DESCRIPTION FAIL: $errors mismatches in [dict size $chains] chains"
   exit 1
