@@ -8,7 +8,7 @@ SCAN_TOP_SLICE_CHAINS ?= build/zvc_slice/scan_chains.txt
 SCAN_TOP_CASE ?=
 SCAN_TOP_ROUNDS ?= 8
 SCAN_TOP_DIR := $(SIMS_DIR)/scan_zvc_top
-SCAN_TOP_RUN := $(SCAN_TOP_DIR)/$(if $(SCAN_TOP_CASE),case_$(SCAN_TOP_CASE),run)
+SCAN_TOP_RUN := $(SCAN_TOP_DIR)/$(if $(SCAN_TOP_CASE),case_$(SCAN_TOP_CASE),$(if $(filter standin,$(SCAN_TOP_SLICE)),run,run_slice_netlist))
 SCAN_TOP_SOURCES := tests/scan/zvc_scan_top_tb.sv tests/scan/zvc_scan_top_chains.py tests/scan/zvc_scan_chains.py \
   tests/scan/zvc_scan_mutate.py tests/scan/zvc_scan_slice_standin.sv
 
@@ -41,7 +41,7 @@ check-scan-zvc_top: $(SCAN_TOP_SOURCES) $(SIMS_DIR)/cells_L.v $(SIMS_DIR)/cells_
 	  --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) --output-dir $(SCAN_TOP_RUN))
 	python3 tests/scan/zvc_scan_top_chains.py --top-chains $(SCAN_TOP_USED_CHAINS) --netlist $(SCAN_TOP_USED_NETLIST) \
 	  $(SCAN_TOP_SLICE_ARGS) --output-dir $(SCAN_TOP_RUN)
-	poppy sim -nospecify --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIMS_THREADS) --top zvc_scan_top_tb \
+	poppy sim -nospecify --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS) --top zvc_scan_top_tb \
 	  +incdir+$(SCAN_TOP_RUN) $(addprefix -v ,$(CELL_MODELS) $(PHYSICAL_MODELS) $(SIMS_DIR)/cells_L.v $(SIMS_DIR)/cells_SL.v) \
 	  tb/models/fakeram_256x64.sv $(SCAN_TOP_SLICE_FILES) $(SCAN_TOP_USED_NETLIST) tests/scan/zvc_scan_top_tb.sv \
 	  +rounds=$(SCAN_TOP_ROUNDS) > $(SCAN_TOP_RUN)/scan.log 2>&1; tail -25 $(SCAN_TOP_RUN)/scan.log
