@@ -70,6 +70,7 @@ flat-placed-top:
 	@test -r $(zvc_top_DIR)/3_place.v || { echo "flat timing: missing input $(zvc_top_DIR)/3_place.v"; exit 1; }
 	mkdir -p $(FLAT_DIR)
 	grep -v '^ *TAPCELL_ASAP7_75t_R ' $(zvc_top_DIR)/3_place.v > $(FLAT_DIR)/zvc_top_place.v
+	sha256sum $(zvc_top_DIR)/3_place.v > $(FLAT_DIR)/zvc_top_place.v.source
 
 # BAD INPUTS
 # Each case is run in the functional mode at the slow corner and must fail for the reason given

@@ -341,6 +341,7 @@ foreach side {max min} name {setup hold} {
 # between early and late, as the port budgets take it.
 proc clock_latencies {clock} {
   set head "($clock ^) "
+  set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
   set latencies {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     with_output_to_variable text {report_arrival -digits 3 $pin}
@@ -350,7 +351,7 @@ proc clock_latencies {clock} {
       }
       if {[regexp {\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late] ||
           [regexp {\) r ---:--- f (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
-        dict set latencies [get_full_name $pin] [expr {($early + $late) / 2}]
+        dict set latencies [get_full_name $pin] [expr {($early + $late) / 2 - $rise}]
       }
     }
   }
