@@ -14,11 +14,13 @@ PNR_STAGE_FLAGS ?= --no-guess --allow STA-9716,STA-3793
 # mode, where scan_mode deselects them (STA-9760).
 PNR_STAGE_FLAGS_zvc_top ?= --no-guess --allow STA-9716,STA-3793,STA-9764,STA-9760
 
-# $(call pnr_stage,LEVEL,STAGE[,CORNER]): the stage loads the slow corner unless another is named
+# $(call pnr_stage,LEVEL,STAGE[,CORNER]): the stage loads the slow corner unless another is named. A
+# stage whose end checks fail keeps its database as NAME_failed.odb, so that make never takes it for a
+# result.
 pnr_stage = mkdir -p $($(1)_DIR)/logs && BUILD_DIR=$($(1)_DIR) SLICE_DIR=$(zvc_slice_DIR) SDC_FILE=$($(1)_SDC) \
   CORNER=$(or $(3),slow) PNR_STAGE=flow/$(1)/$(2).tcl \
   $(PNR) $(PNR_FLAGS) $(or $(PNR_STAGE_FLAGS_$(1)),$(PNR_STAGE_FLAGS)) -log $($(1)_DIR)/logs/$(2)$(if $(3),_$(3)).log tools/pnr_stage.tcl \
-  > /dev/null || (tail -20 $($(1)_DIR)/logs/$(2)$(if $(3),_$(3)).log; false)
+  > /dev/null || (if [ -f $@ ]; then mv -f $@ $(basename $@)_failed$(suffix $@); fi; tail -20 $($(1)_DIR)/logs/$(2)$(if $(3),_$(3)).log; false)
 
 # $(call pnr_script,LEVEL,SCRIPT): a check or report on the level's databases
 pnr_script = BUILD_DIR=$($(1)_DIR) SLICE_DIR=$(zvc_slice_DIR) SDC_FILE=$($(1)_SDC) LEVEL=$(1) $(PNR) $(PNR_FLAGS) $(2)

@@ -1,11 +1,25 @@
 # Under --no-guess a run stops at a constraint that matches nothing, and ends with the checks that
 # check_run names. Slack is left out on purpose: placement does not close timing, the later stages do.
-switch [file rootname [file tail $::env(PNR_STAGE)]] {
+# At the top, the flow's own check_constrained stands in for 'timed' after placement, because it knows
+# the ports that tied-off slice outputs drive and the inputs that nothing reads.
+set stage [file rootname [file tail $::env(PNR_STAGE)]]
+set level [file tail [file dirname $::env(PNR_STAGE)]]
+switch $stage {
   pdn {
     check_run power_grid
   }
   place {
     check_run {placement power_grid}
+  }
+  cts {
+    if {$level eq "zvc_top"} {
+      check_run {placement power_grid clocked setup hold limits}
+    }
+  }
+  route - final {
+    if {$level eq "zvc_top"} {
+      check_run {placement power_grid routed route_violations antennas clocked setup hold limits}
+    }
   }
 }
 source $::env(PNR_STAGE)
