@@ -2,6 +2,7 @@ PNR_THREADS ?= 4
 PNR_SEED ?= 1
 export PNR_THREADS PNR_SEED
 .DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
 
 include tools/tools.mk
 include tools/pnr.mk

@@ -13,6 +13,8 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--platform", required=True, help="the kit's platform folder")
 parser.add_argument("--output", required=True)
 parser.add_argument("--allow-empty", default="fakeram", help="prefix of cells that may have no layout")
+parser.add_argument("--block-lef", action="append", default=[], help="abstract of a hardened block")
+parser.add_argument("--block-gds", action="append", default=[], help="layout of a hardened block")
 args = parser.parse_args()
 
 # READER OPTIONS
@@ -27,12 +29,15 @@ config.lef_files = (
     [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in FLAVORS]
     + [os.path.join(platform, "lef", f"{macro}.lef") for macro in MACROS]
+    + [os.path.abspath(path) for path in args.block_lef]
 )
 config.read_lef_with_def = False
 
 # Cells are taken from the kit's layouts and kept as instances, never drawn from their LEF.
 config.macro_resolution_mode = 2
-config.macro_layout_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in FLAVORS]
+config.macro_layout_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavor}_220121a.gds") for flavor in FLAVORS] + [
+    os.path.abspath(path) for path in args.block_gds
+]
 for path in config.lef_files + list(config.macro_layout_files):
     if not os.path.isfile(path):
         sys.exit(f"missing {path}")

@@ -41,7 +41,8 @@ proc check_macros {} {
 
 # A hardened block's timing view has no arc for an output that it ties off, so a port that such an
 # output drives through buffers alone counts as constant. A synchronizer's first stage takes an
-# asynchronous pin under a set_max_delay bound, which check_setup still lists.
+# asynchronous pin under a set_max_delay bound, which check_setup still lists, and so is an input
+# that nothing reads.
 proc check_constrained {report {block_master ""} {sync_pattern ""}} {
   check_setup -unconstrained_endpoints -verbose > $report
   set file [open $report]
@@ -56,6 +57,9 @@ proc check_constrained {report {block_master ""} {sync_pattern ""}} {
       continue
     }
     set port [[ord::get_db_block] findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} {
+      continue
+    }
     if {$block_master eq "" || $port eq "NULL" || ![driven_by_block [$port getNet] $block_master]} {
       lappend open_ends $name
     }

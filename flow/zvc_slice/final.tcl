@@ -1,62 +1,11 @@
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/scenes.tcl
 source flow/zvc_slice/config.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
-# CORNERS
-set slow_libraries [lmap library [get_libs *] {get_name $library}]
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO_%_FF_nldm_211120.lib.gz INVBUF_%_FF_nldm_220122.lib.gz OA_%_FF_nldm_211120.lib.gz
-                 SEQ_%_FF_nldm_220123.lib SIMPLE_%_FF_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $flavor] $group]
-  }
-}
-set fast_libraries [lmap library [get_libs *] {
-  set name [get_name $library]
-  expr {$name in $slow_libraries && ![string match fakeram* $name] ? [continue] : $name}
-}]
-define_scene slow -liberty $slow_libraries
-define_scene fast -liberty $fast_libraries
+define_corner_scenes
 
-set ::clock_tree_built 1
-load_stage $build/5_route.odb
-read_sdc constraints/scan_en_flow.sdc
-set_propagated_clock [all_clocks]
-
-# CHECKS
-global_connect
-check_placement -verbose
-check_macros
-check_supplies
-
-# OUTPUTS
-# They are written before extraction, which drops the router's patches from the database.
-set physical_cells {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical_cells [$master getName]
-    }
-  }
-}
-write_db $build/6_final.odb
-write_def $build/final.def
-write_verilog -remove_cells $physical_cells $build/final.v
-
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_setup.txt
-report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_hold.txt
-foreach scene {slow fast} {
-  report_clock_skew -scenes $scene -digits 1
-  report_clock_latency -scenes $scene -digits 1
-}
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
+source flow/common/final.tcl

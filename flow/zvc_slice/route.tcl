@@ -1,79 +1,11 @@
 source flow/common/platform.tcl
 source flow/common/checks.tcl
+source flow/common/scenes.tcl
 source flow/zvc_slice/config.tcl
 set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
-# CORNERS
-set slow_libraries [lmap library [get_libs *] {get_name $library}]
-foreach flavor {RVT LVT SLVT} {
-  foreach group {AO_%_FF_nldm_211120.lib.gz INVBUF_%_FF_nldm_220122.lib.gz OA_%_FF_nldm_211120.lib.gz
-                 SEQ_%_FF_nldm_220123.lib SIMPLE_%_FF_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[string map [list % $flavor] $group]
-  }
-}
-set fast_libraries [lmap library [get_libs *] {
-  set name [get_name $library]
-  expr {$name in $slow_libraries && ![string match fakeram* $name] ? [continue] : $name}
-}]
-define_scene slow -liberty $slow_libraries
-define_scene fast -liberty $fast_libraries
+define_corner_scenes
 
-set ::clock_tree_built 1
-load_stage $build/4_cts.odb
-read_sdc constraints/scan_en_flow.sdc
-set_propagated_clock [all_clocks]
-
-# GLOBAL ROUTE
-# No overflow is accepted, so the stage stops here on a congested placement.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-global_route -verbose -congestion_report_file $reports/5_congestion.rpt
-estimate_parasitics -global_routing
-
-# REPAIR ON GLOBAL ROUTES
-set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
-set hold_margin 5                   ;# ps, as after the clock tree
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_congestion_repaired.rpt
-check_placement -verbose
-
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-
-# FILL AND DECAP
-# Every gap is filled before detailed routing. Decap cells carry M1 inside, and placed after the
-# wires they can break spacing to them. Each gap takes fill of its neighbours' threshold flavor.
-set fill_cells {}
-foreach flavor {R L SL} {
-  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${name}_ASAP7_75t_$flavor
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# DETAILED ROUTE
-# The kit's LEF has no antenna rules, so there is no antenna check to run here.
-detailed_route -output_drc $reports/5_route_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
-
-# A database with violations is kept under another name, so that make never takes it for a result.
-set drc_file [open $reports/5_route_drc.rpt]
-set violations [regexp -all -line {^violation type} [read $drc_file]]
-close $drc_file
-puts "ROUTE $violations violations left"
-if {$violations > 0} {
-  write_db $build/5_route_unclean.odb
-  error "detailed routing left $violations violations, listed in $reports/5_route_drc.rpt"
-}
-write_db $build/5_route.odb
+source flow/common/route.tcl

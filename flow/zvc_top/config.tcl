@@ -42,4 +42,4 @@ set scan_clock "scan_clk_top rising, the first of the five phases"
 # PLACEMENT
 set place_density 0.60
 set max_fanout 32
-set setup_margin 10                 ;# ps kept in hand for the clock tree and routing
+set setup_margin 25                 ;# ps kept in hand for the clock tree, routing and extraction

@@ -74,12 +74,15 @@ foreach name $slices x $slice_x orientation {R0 R0 MY MY} {
 
 # TABLE BANKS
 # Two stacks of four, centred on the die's height. The west stack is mirrored so that the pins on
-# the banks' left edges face the logic between the stacks.
-set stack_y [snap [expr {($die_height - 4 * $bank_height) / 2.0}]]
+# the banks' left edges face the logic between the stacks. Each bank stands two M4 tracks above the
+# one below it: abutted, the wire to a bank's top pin lay too close to the next bank's obstruction.
+set m4_pitch 0.048
+set bank_step [expr {ceil($bank_height / $m4_pitch) * $m4_pitch + 2 * $m4_pitch}]
+set stack_y [snap [expr {($die_height - 3 * $bank_step - $bank_height) / 2.0}]]
 foreach name $banks index {0 1 2 3 4 5 6 7} {
   set west [expr {$index < 4}]
   set x [expr {$west ? $table_x : $table_x + $table_width - $bank_width}]
-  set y [expr {$stack_y + ($index % 4) * $bank_height}]
+  set y [expr {$stack_y + ($index % 4) * $bank_step}]
   place_macro -macro_name $name -location [list $x $y] -orientation [expr {$west ? "MY" : "R0"}] -exact
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM

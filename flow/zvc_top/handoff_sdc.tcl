@@ -1,0 +1,1 @@
+source flow/common/handoff_sdc.tcl
