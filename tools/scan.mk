@@ -22,14 +22,10 @@ SCAN_TOP_SLICE_FILES := tb/models/fakeram7_64x256.sv $(SCAN_TOP_SLICE)
 SCAN_TOP_SLICE_ARGS := --slice-chains $(SCAN_TOP_SLICE_CHAINS) --slice-netlist $(SCAN_TOP_SLICE)
 endif
 
-# A case from tests/cases/scan/ changes a copy of the netlist or of the chain file in the run folder.
-ifneq ($(SCAN_TOP_CASE),)
+# The netlist and chain file are copied to the run folder first, because the flow may rewrite them
+# during a run. A case from tests/cases/scan/ changes the copies.
 SCAN_TOP_USED_NETLIST := $(SCAN_TOP_RUN)/netlist.v
 SCAN_TOP_USED_CHAINS := $(SCAN_TOP_RUN)/scan_chains.txt
-else
-SCAN_TOP_USED_NETLIST := $(SCAN_TOP_NETLIST)
-SCAN_TOP_USED_CHAINS := $(SCAN_TOP_CHAINS)
-endif
 
 .PHONY: check-scan-zvc_top check-scan-zvc_top-cases
 check-scan-zvc_top: $(SCAN_TOP_SOURCES) $(SIMS_DIR)/cells_L.v $(SIMS_DIR)/cells_SL.v
@@ -38,7 +34,8 @@ check-scan-zvc_top: $(SCAN_TOP_SOURCES) $(SIMS_DIR)/cells_L.v $(SIMS_DIR)/cells_
 	  test -f $$input || { echo "SCAN FAIL: $$input is missing"; exit 1; }; done
 	rm -rf $(SCAN_TOP_RUN) && mkdir -p $(SCAN_TOP_RUN)
 	$(if $(SCAN_TOP_CASE),python3 tests/scan/zvc_scan_mutate.py --case tests/cases/scan/$(SCAN_TOP_CASE).case \
-	  --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) --output-dir $(SCAN_TOP_RUN))
+	  --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) --output-dir $(SCAN_TOP_RUN),\
+	  cp $(SCAN_TOP_NETLIST) $(SCAN_TOP_USED_NETLIST) && cp $(SCAN_TOP_CHAINS) $(SCAN_TOP_USED_CHAINS))
 	python3 tests/scan/zvc_scan_top_chains.py --top-chains $(SCAN_TOP_USED_CHAINS) --netlist $(SCAN_TOP_USED_NETLIST) \
 	  $(SCAN_TOP_SLICE_ARGS) --output-dir $(SCAN_TOP_RUN)
 	poppy sim -nospecify --timescale 1ns/1ps --seed $(SIM_SEED) --threads $(SIMS_THREADS) --build-threads $(SIMS_THREADS) --top zvc_scan_top_tb \
