@@ -3,6 +3,8 @@ module zvc_xprop_memory
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  unknown,    // readies unknown
+  input  logic                  quiet,      // readies low
 
   // WRITE CHANNELS
   input  logic                  awvalid,
@@ -71,17 +73,22 @@ module zvc_xprop_memory
   endtask
 
   initial begin
-    awready = 1'b0;
-    wready = 1'b0;
-    arready = 1'b0;
+    awready = 1'bx;
+    wready = 1'bx;
+    arready = 1'bx;
     idle_outputs();
+  end
+
+  // READIES
+  // AXI4 leaves them free while ARESETn is low, so the bench makes them unknown there.
+  always @(posedge clk) begin
+    awready <= unknown ? 1'bx : !quiet && $urandom_range(3) != 0;
+    wready <= unknown ? 1'bx : !quiet && $urandom_range(3) != 0;
+    arready <= unknown ? 1'bx : !quiet && $urandom_range(3) != 0;
   end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      awready <= 1'b0;
-      wready <= 1'b0;
-      arready <= 1'b0;
       idle_outputs();
       write_bursts.delete();
       read_bursts.delete();
@@ -105,9 +112,6 @@ module zvc_xprop_memory
       if (arvalid && arready) begin
         read_bursts.push_back('{id: arid, addr: araddr, beats: int'(arlen) + 1});
       end
-      awready <= 1'($urandom_range(3) != 0);
-      wready <= 1'($urandom_range(3) != 0);
-      arready <= 1'($urandom_range(3) != 0);
 
       // WRITES
       if (write_bursts.size() > 0 && write_lasts > 0) begin

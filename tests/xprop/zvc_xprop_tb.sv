@@ -6,6 +6,8 @@ module zvc_xprop_tb;
   // CLOCKS AND RESETS
   // Every flop of the design starts unknown. Both reset pins are held low for exactly the two
   // edges that their synchronizers need, so a control flop that misses the reset stays unknown.
+  // Inputs are unknown while a reset holds its domain and quiet from its release until traffic
+  // starts, so no input can clear such a flop before the outputs are checked.
   logic clk_core = 1'b0;
   logic clk_cfg = 1'b0;
   logic rst_core_n = 1'b0;
@@ -14,17 +16,21 @@ module zvc_xprop_tb;
   always #0.417 clk_core = ~clk_core;
   always #5.0 clk_cfg = ~clk_cfg;
 
+  bit core_unknown = 1'b1;            // core inputs unknown
+  bit cfg_unknown = 1'b1;             // reg_req unknown
+  bit traffic_on = 1'b0;              // NPU and memory may toggle their inputs
+
   // NPU STREAMS
-  logic [SLICES-1:0]             st_valid = '0;
+  logic [SLICES-1:0]             st_valid = 'x;
   logic [SLICES-1:0]             st_ready;
   logic [SLICES-1:0][LINE_W-1:0] st_line = 'x;
   logic [SLICES-1:0][DATA_W-1:0] st_data = 'x;
   logic [SLICES-1:0]             st_last = 'x;
-  logic [SLICES-1:0]             ldreq_valid = '0;
+  logic [SLICES-1:0]             ldreq_valid = 'x;
   logic [SLICES-1:0]             ldreq_ready;
   logic [SLICES-1:0][LINE_W-1:0] ldreq_line = 'x;
   logic [SLICES-1:0]             ld_valid;
-  logic [SLICES-1:0]             ld_ready = '0;
+  logic [SLICES-1:0]             ld_ready = 'x;
   logic [SLICES-1:0][LINE_W-1:0] ld_line;
   logic [SLICES-1:0][DATA_W-1:0] ld_data;
   logic [SLICES-1:0]             ld_last;
@@ -41,7 +47,7 @@ module zvc_xprop_tb;
   logic [SLICES-1:0][STRB_W-1:0]     wstrb;
 
   // REGISTER PORT
-  logic                  reg_req = 1'b0;
+  logic                  reg_req = 1'bx;
   logic                  reg_ack;
   logic                  reg_write = 'x;
   logic [REG_ADDR_W-1:0] reg_addr = 'x;
@@ -125,6 +131,8 @@ module zvc_xprop_tb;
     zvc_xprop_memory u_memory (
       .clk     (clk_core),
       .rst_n   (rst_core_n),
+      .unknown (core_unknown),
+      .quiet   (!traffic_on),
       .awvalid (awvalid[s]),
       .awready (awready[s]),
       .awaddr  (awaddr[s]),
@@ -157,8 +165,10 @@ module zvc_xprop_tb;
   // its reset is taken and then stays on, through the later resets as well.
   bit  core_checked = 1'b0;
   bit  cfg_checked = 1'b0;
+  bit  settling = 1'b0;
   int  unknowns = 0;
   int  core_cycles = 0;
+  int  quiet_cycles [$];              // cycles checked after each core reset release, before traffic
 
   int  unknown_count [string];
   real unknown_last [string];
@@ -185,6 +195,9 @@ module zvc_xprop_tb;
   always @(negedge clk_core) begin
     if (core_checked) begin
       core_cycles++;
+      if (settling) begin
+        quiet_cycles[$]++;
+      end
       for (int s = 0; s < SLICES; s++) begin
         string npu;
         string axi;
@@ -271,7 +284,7 @@ module zvc_xprop_tb;
       if (ld_valid[s] === 1'b1 && ld_ready[s] === 1'b1 && ld_last[s] === 1'b1) begin
         delivered[s]++;
       end
-      ld_ready[s] <= 1'($urandom_range(3) != 0);
+      ld_ready[s] <= core_unknown ? 1'bx : traffic_on && $urandom_range(3) != 0;
     end
   end
 
@@ -336,6 +349,8 @@ module zvc_xprop_tb;
   endtask
 
   task automatic traffic_all();
+    settling = 1'b0;
+    traffic_on = 1'b1;
     for (int s = 0; s < SLICES; s++) begin
       fork
         automatic int slice = s;
@@ -343,15 +358,66 @@ module zvc_xprop_tb;
       join_none
     end
     wait fork;
+    traffic_on = 1'b0;
   endtask
 
   task automatic stop_npu();
+    traffic_on = 1'b0;
     st_valid <= '0;
     st_line <= 'x;
     st_data <= 'x;
     st_last <= 'x;
     ldreq_valid <= '0;
     ldreq_line <= 'x;
+  endtask
+
+  // INPUTS AROUND RESET
+  always @(core_unknown) begin
+    if (core_unknown) begin
+      st_valid <= 'x;
+      st_line <= 'x;
+      st_data <= 'x;
+      st_last <= 'x;
+      ldreq_valid <= 'x;
+      ldreq_line <= 'x;
+      ld_ready <= 'x;
+    end else begin
+      st_valid <= '0;
+      ldreq_valid <= '0;
+      ld_ready <= '0;
+    end
+  end
+
+  always @(cfg_unknown) begin
+    reg_req <= cfg_unknown ? 1'bx : 1'b0;
+  end
+
+  // Transfers still complete until the reset is taken, so inputs turn unknown only at that edge.
+  // They turn quiet at the edge at which the reset is released.
+  task automatic take_core_reset();
+    rst_core_n <= 1'b0;
+    repeat (2) @(posedge clk_core);
+    core_unknown <= 1'b1;
+  endtask
+
+  task automatic release_core_reset();
+    rst_core_n <= 1'b1;
+    repeat (2) @(posedge clk_core);
+    core_unknown <= 1'b0;
+    quiet_cycles.push_back(0);
+    settling = 1'b1;
+  endtask
+
+  task automatic take_cfg_reset();
+    rst_cfg_n <= 1'b0;
+    repeat (2) @(posedge clk_cfg);
+    cfg_unknown <= 1'b1;
+  endtask
+
+  task automatic release_cfg_reset();
+    rst_cfg_n <= 1'b1;
+    repeat (2) @(posedge clk_cfg);
+    cfg_unknown <= 1'b0;
   endtask
 
   // TEST
@@ -363,11 +429,11 @@ module zvc_xprop_tb;
     fork
       begin
         repeat (2) @(posedge clk_core);
-        rst_core_n <= 1'b1;
+        release_core_reset();
       end
       begin
         repeat (2) @(posedge clk_cfg);
-        rst_cfg_n <= 1'b1;
+        release_cfg_reset();
       end
     join
 
@@ -390,9 +456,9 @@ module zvc_xprop_tb;
       end
     join
     stop_npu();
-    rst_core_n <= 1'b0;
-    repeat (2) @(posedge clk_core);
-    rst_core_n <= 1'b1;
+    take_core_reset();
+    repeat (6) @(posedge clk_core);
+    release_core_reset();
     configure();
     traffic_all();
     rounds++;
@@ -408,9 +474,9 @@ module zvc_xprop_tb;
       end
     join
     reg_req <= 1'b0;
-    rst_cfg_n <= 1'b0;
-    repeat (2) @(posedge clk_cfg);
-    rst_cfg_n <= 1'b1;
+    take_cfg_reset();
+    repeat (4) @(posedge clk_cfg);
+    release_cfg_reset();
     repeat (3) @(posedge clk_cfg);
     access(1'b0, REG_STATUS, 'x, rdata);
     traffic_all();
@@ -426,15 +492,21 @@ module zvc_xprop_tb;
     finish();
   end
 
+  // Both core releases must be followed by a quiet stretch of at least the table's
+  // initialization, or the check after release did not run.
   function automatic void finish();
-    if (unknowns == 0 && rounds == 3) begin
-      $display("XPROP PASS: %0d core cycles checked, %0d traffic rounds, %0d lines loaded, no unknown control output",
-               core_cycles, rounds, delivered.sum());
+    int shortest;
+
+    shortest = (quiet_cycles.size() == 0) ? 0 : quiet_cycles.min()[0];
+    if (unknowns == 0 && rounds == 3 && quiet_cycles.size() == 2 && shortest >= BANK_WORDS) begin
+      $display("XPROP PASS: %0d core cycles checked, %0d of them quiet after the two core releases (%0d and %0d), %0d traffic rounds, %0d lines loaded, no unknown control output",
+               core_cycles, quiet_cycles.sum(), quiet_cycles[0], quiet_cycles[1], rounds, delivered.sum());
     end else begin
       foreach (unknown_count[name]) begin
         $display("%s unknown in %0d samples, the last at %0.3f ns", name, unknown_count[name], unknown_last[name]);
       end
-      $display("XPROP FAIL: %0d unknown outputs, %0d of 3 traffic rounds finished", unknowns, rounds);
+      $display("XPROP FAIL: %0d unknown outputs, %0d of 3 traffic rounds finished, %0d quiet stretches after core release (shortest %0d cycles)",
+               unknowns, rounds, quiet_cycles.size(), shortest);
     end
     $finish;
   endfunction
