@@ -12,7 +12,11 @@ $(SIMS_DIR)/cells_%.v: $(CELL_MODELS)
 	  | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
 # FOUR-STATE RESET CHECK
-XPROP_RTL ?= $(TOP_RTL)
+# XPROP_CASE names a folder whose RTL files stand in for those of the same name, to see the check
+# fail on a bad design.
+XPROP_CASE ?=
+XPROP_CASE_RTL := $(if $(XPROP_CASE),$(or $(wildcard $(XPROP_CASE)/*.sv),$(error no RTL files in $(XPROP_CASE))))
+XPROP_RTL ?= $(filter-out $(addprefix rtl/,$(notdir $(XPROP_CASE_RTL))),$(TOP_RTL)) $(XPROP_CASE_RTL)
 XPROP_LOG := $(SIMS_DIR)/xprop.log
 
 .PHONY: check-xprop
