@@ -60,9 +60,24 @@ if {[lsort $read_back] ne [lsort [dict keys $chains]] || [llength $read_back] !=
 }
 
 # SCAN PATH
-# A scan input is followed back through buffers and inverters to the flop or port that drives it.
-# Repair splits long chain links with inverter pairs, and an odd count would break the stated
-# inversion at every flop.
+# A scan input is followed back through buffers and inverters, as the Liberty functions name them,
+# to the flop or port that drives it. Repair splits long chain links with inverter pairs and hold
+# fixing adds delay buffers, and an odd count of inverters would break the stated inversion at
+# every flop.
+proc cell_kind {master} {
+  global kinds
+  if {![info exists kinds($master)]} {
+    set cell [get_lib_cells -quiet $master]
+    set kinds($master) other
+    if {$cell ne {} && [get_property $cell is_buffer]} {
+      set kinds($master) buffer
+    } elseif {$cell ne {} && [get_property $cell is_inverter]} {
+      set kinds($master) inverter
+    }
+  }
+  return $kinds($master)
+}
+
 proc driver {net} {
   set inverters 0
   while {1} {
@@ -81,13 +96,18 @@ proc driver {net} {
       return [list nothing $inverters]
     }
     set inst [$source getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match INV* $master]} {
-      incr inverters
-    } elseif {![string match BUF* $master]} {
+    set kind [cell_kind [[$inst getMaster] getName]]
+    if {$kind eq "other"} {
       return [list "[$inst getName]/[[$source getMTerm] getName]" $inverters]
     }
-    set net [[$inst findITerm A] getNet]
+    if {$kind eq "inverter"} {
+      incr inverters
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
   }
 }
 
