@@ -744,6 +744,9 @@ module zvc_tb;
     int    progress [SLICES];
     int    slowest;
     int    fastest;
+    int    low_bits;
+    int    line;
+    int    busy_bank;
 
     zero_line = '0;
     set_enable(4'hF);
@@ -874,6 +877,48 @@ module zvc_tb;
       fail($sformatf("bank 0 shared unfairly: %0d to %0d lines in 1000 cycles", slowest, fastest));
     end
     wait_quiet(20000, "every port on bank 0");
+
+    // every bank in turn from all slices, loads behind the stores
+    // Each slice's update queue fills with lines of one bank and turns over several times, so
+    // every pair of its entries meets on each bank.
+    set_latency_all(10, 20, 1, 1);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      at_negedge();
+      for (int s = 0; s < SLICES; s++) begin
+        low_bits = (bank - 2 * s + 2 * BANKS) % BANKS;
+        for (int i = 0; i < 16; i++) begin
+          line = 4608 + 8 * (16 * bank + i) + low_bits;
+          push_store(s, line, stimulus.any_line());
+          push_load(s, line, (i == 0) ? 40 : 3);
+        end
+      end
+      wait_quiet(4000, $sformatf("stores and loads on bank %0d", bank));
+    end
+
+    // acknowledgement from a free bank while slice 1's updates wait at a busy one
+    // Three updates wait behind the other slices' traffic, then one goes to the free bank. The
+    // load of the third store's line comes while its update waits, and must not be taken before
+    // the update is written, or it reads the line as RAW.
+    for (int bank = 0; bank < BANKS; bank++) begin
+      busy_bank = (bank + 4) % BANKS;
+      at_negedge();
+      for (int s = 0; s < SLICES; s++) begin
+        if (s != 1) begin
+          low_bits = (busy_bank - 2 * s + 2 * BANKS) % BANKS;
+          for (int i = 0; i < 24; i++) begin
+            push_store(s, 5632 + 8 * i + low_bits, stimulus.any_line());
+            push_load(s, 3584 + 8 * i + low_bits);
+          end
+        end
+      end
+      low_bits = (busy_bank - 2 + 2 * BANKS) % BANKS;
+      for (int i = 0; i < 3; i++) begin
+        push_store(1, 6144 + 64 * bank + 8 * i + low_bits, stimulus.sparse_line(20), (i == 0) ? 40 : 0);
+      end
+      push_store(1, 6144 + 64 * bank + 24 + (bank - 2 + 2 * BANKS) % BANKS, stimulus.any_line());
+      push_load(1, 6144 + 64 * bank + 16 + low_bits, 60);
+      wait_quiet(4000, $sformatf("acknowledgement from bank %0d", bank));
+    end
 
     // lookups placed against the write-back of an update
     set_latency_all(20, 20, 1, 1);
