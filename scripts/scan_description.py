@@ -161,6 +161,8 @@ def write_table(path, level, source, rows, orders, port, level_clocks, top_shift
              f"in capture. The scan period is {shift['period'] / 1000:.3f} ns. A capture pulses one level's scan clock alone,",
              "with a scan period without edges before and after it, and scan_en changes only in those periods.",
              ""]
+    if level == "zvc_top":
+        lines[-1:-1] = ["scan_mode is held at 1 for the whole test, so each clock mux passes its level's scan clock."]
 
     body = []
     for chain in sorted(rows):
