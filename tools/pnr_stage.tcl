@@ -1,5 +1,6 @@
 # Under --no-guess a run stops at a constraint that matches nothing, and ends with the checks that
-# check_run names. Slack is left out on purpose: placement does not close timing, the later stages do.
+# check_run names. Slack is left out on purpose: placement does not close timing, the later stages do,
+# and the final stage hands its last misses on extracted wires to the ECO stage.
 # At the top, the flow's own check_constrained stands in for 'timed' after placement, because it knows
 # the ports that tied-off slice outputs drive and the inputs that nothing reads.
 set stage [file rootname [file tail $::env(PNR_STAGE)]]
@@ -16,10 +17,13 @@ switch $stage {
       check_run {placement power_grid clocked setup hold limits}
     }
   }
-  route - final {
+  route - eco {
     if {$level eq "zvc_top"} {
       check_run {placement power_grid routed route_violations antennas clocked setup hold limits}
     }
+  }
+  final {
+    check_run {placement power_grid routed route_violations antennas clocked limits}
   }
 }
 source $::env(PNR_STAGE)
