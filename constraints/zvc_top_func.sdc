@@ -54,8 +54,16 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
+# SCAN INPUTS AT A CONFIGURATION FLOP
+# A chain that starts on a clk_cfg flop takes its scan input there. That path exists only while
+# scan_en is high, and scan_en is held low in this mode, but the kit's scan flop checks SI whatever
+# SE is, and the crossing bound above would count the input's clk_core latency into it.
+set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk_cfg]
+
 # RESETS
 # Both reset pins are asynchronous and enter a two-flop synchronizer on their own clock. The bound
-# keeps their wires short, and hold does not apply to an asynchronous pin.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# keeps their wires short, and hold does not apply to an asynchronous pin. It is 750 ps, not a
+# period, because in the test modes rst_cfg_n also reaches reg_ack, and there the port budgets
+# leave 800 ps less the clock uncertainty.
+set_max_delay 750 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

@@ -18,3 +18,11 @@ set_case_analysis 1 [get_ports rst_core_n]
 source [file join [file dirname [info script]] zvc_top_env.sdc]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_clk_*]
 source [file join [file dirname [info script]] zvc_top_test_ports.sdc]
+
+# PATHS BETWEEN LEVELS
+# Every chain stays within its level, so each path between a slice and the top's flops ends on a
+# functional input, which the scan flop ignores while scan_en is high. The kit's scan flop checks D
+# whatever SE is, so setup on these paths is cut here. Hold stays timed.
+set slice_clocks [get_clocks {scan_clk_s0 scan_clk_s1 scan_clk_s2 scan_clk_s3}]
+set_false_path -setup -from $slice_clocks -to [get_clocks scan_clk_top]
+set_false_path -setup -from [get_clocks scan_clk_top] -to $slice_clocks

@@ -26,12 +26,19 @@ $$($(1)_DIR)/6_final.sum: $$($(1)_DIR)/5_route.odb flow/$(1)/final.tcl $$($(1)_L
 	$$(stamp)
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.sum
 	$$(call pnr_stage,$(1),final)
-$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb ;
+$$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb ;
 
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-handoff
+$$($(1)_DIR)/7_eco.sum: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef flow/$(1)/eco.tcl $$($(1)_LATE_SETTINGS) FORCE
+	$$(stamp)
+$$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.sum
+	$$(call pnr_stage,$(1),eco)
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/7_eco.odb ;
+
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-gds $(1)-handoff
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb
+$(1)-eco: $$($(1)_DIR)/7_eco.odb
 $(1)-gds: $$($(1)_DIR)/final.gds
 endef
 
@@ -56,7 +63,7 @@ $(zvc_top_DIR)/final.gds: $(zvc_top_DIR)/gds.sum
 
 # HAND-OFF VIEWS
 # Each level hands off its GDS, abstract, timing views at three corners, netlist, SPEF and the
-# constraints of each mode, all from its final database. Each corner's view is written in a
+# constraints of each mode, all from the database that the ECO stage writes. Each corner's view is written in a
 # session of its own, since with several corners loaded every view gets the slow clock-to-output.
 # The top's views read the slices' views of the same corner.
 HANDOFF_MODES_zvc_slice := func:constraints/zvc_slice_func.sdc,constraints/zvc_slice_func_signoff.sdc \
@@ -67,14 +74,14 @@ HANDOFF_MODES_zvc_top := func:constraints/zvc_top_func.sdc,constraints/zvc_top_f
 # $(call handoff_views,LEVEL,VIEWS): VIEWS are the slices' views that the level reads
 define handoff_views
 $(1)_HANDOFF := $$($(1)_DIR)/handoff
-$(1)_HANDOFF_SETTINGS := $$($(1)_LATE_SETTINGS) $$($(1)_DIR)/6_final.spef $(2)
+$(1)_HANDOFF_SETTINGS := $$($(1)_LATE_SETTINGS) $$($(1)_DIR)/final.spef $(2)
 
-$$($(1)_HANDOFF)/lef.sum: $$($(1)_DIR)/6_final.odb flow/$(1)/handoff_lef.tcl $$($(1)_HANDOFF_SETTINGS) FORCE
+$$($(1)_HANDOFF)/lef.sum: $$($(1)_DIR)/7_eco.odb flow/$(1)/handoff_lef.tcl $$($(1)_HANDOFF_SETTINGS) FORCE
 	$$(stamp)
 $$($(1)_HANDOFF)/$(1).lef: $$($(1)_HANDOFF)/lef.sum
 	$$(call pnr_stage,$(1),handoff_lef)
 
-$$($(1)_HANDOFF)/sdc.sum: $$($(1)_DIR)/6_final.odb flow/$(1)/handoff_sdc.tcl $$(wildcard constraints/$(1)_*.sdc) $$($(1)_HANDOFF_SETTINGS) FORCE
+$$($(1)_HANDOFF)/sdc.sum: $$($(1)_DIR)/7_eco.odb flow/$(1)/handoff_sdc.tcl $$(wildcard constraints/$(1)_*.sdc) $$($(1)_HANDOFF_SETTINGS) FORCE
 	$$(stamp)
 $$($(1)_HANDOFF)/$(1)_func.sdc: export HANDOFF_MODES = $$(HANDOFF_MODES_$(1))
 $$($(1)_HANDOFF)/$(1)_func.sdc: $$($(1)_HANDOFF)/sdc.sum
@@ -85,7 +92,7 @@ $$($(1)_HANDOFF)/$(1).gds: $$($(1)_DIR)/final.gds
 	cp $$< $$@
 $$($(1)_HANDOFF)/$(1).v: $$($(1)_DIR)/final.v
 	cp $$< $$@
-$$($(1)_HANDOFF)/$(1).spef: $$($(1)_DIR)/6_final.spef
+$$($(1)_HANDOFF)/$(1).spef: $$($(1)_DIR)/final.spef
 	cp $$< $$@
 
 $(1)_HANDOFF_FILES := $$(addprefix $$($(1)_HANDOFF)/$(1),.gds .lef .v .spef _slow.lib _typical.lib _fast.lib _func.sdc _shift.sdc _capture.sdc)
@@ -97,7 +104,7 @@ $(eval $(call handoff_views,zvc_top,$(foreach corner,$(CORNERS),$(SLICE_HANDOFF)
 
 # One session for each corner's timing view.
 define handoff_corner
-$$($(1)_HANDOFF)/timing_$(2).sum: $$($(1)_DIR)/6_final.odb flow/$(1)/handoff_lib.tcl $$($(1)_HANDOFF_SETTINGS) FORCE
+$$($(1)_HANDOFF)/timing_$(2).sum: $$($(1)_DIR)/7_eco.odb flow/$(1)/handoff_lib.tcl $$($(1)_HANDOFF_SETTINGS) FORCE
 	$$(stamp)
 $$($(1)_HANDOFF)/$(1)_$(2).lib: $$($(1)_HANDOFF)/timing_$(2).sum
 	$$(call pnr_stage,$(1),handoff_lib,$(2))

@@ -6,7 +6,7 @@ patience = 2
 related_clocks = [["scan_clk_top", "scan_clk_s0", "scan_clk_s1", "scan_clk_s2", "scan_clk_s3"]]
 
 [vars]
-slice_views = "build/zvc_slice"
+slice_views = "build/zvc_slice/handoff"
 
 [files]
 synth = "build/zvc_top/synth.v"
@@ -38,7 +38,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "zvc_slice"
 lef = "$slice_views/zvc_slice.lef"
-gds = "$slice_views/final.gds"
+gds = "$slice_views/zvc_slice.gds"
 lib = { slow = "$slice_views/zvc_slice_slow.lib", typical = "$slice_views/zvc_slice_typical.lib", fast = "$slice_views/zvc_slice_fast.lib" }
 
 # CROSSINGS

@@ -85,9 +85,32 @@ foreach entry $sram_pins {
 estimate_parasitics -placement
 repair_clock_nets
 
+# TREES THAT SHARE A TEST CLOCK
+# Each entry names a tree's root pin, its clock and the clock that it must follow. In the test modes
+# one scan clock drives both trees, and chains and capture paths cross between them, so the later
+# tree is delayed by clock buffers at its root until its mean arrival is within a buffer of the other.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+if {[info exists delayed_trees]} {
+  source /opt/signoff/sdc.tcl
+  foreach {root lagging leading} $delayed_trees {
+    set added 0
+    while {[set gap [expr {[mean_clock_arrival $leading slow] - [mean_clock_arrival $lagging slow]}]] > 20.0} {
+      if {[incr added] > 40} {
+        error "$lagging still arrives [format %.1f $gap] ps before $leading after 40 buffers"
+      }
+      set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $root]] -filter "direction == input"] {get_full_name $pin}]
+      lassign [[[ord::get_db_block] findInst [lindex [split $root /] 0]] getLocation] x y
+      insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins $loads] -buffer_name clkbuf_delay \
+        -location [list [microns $x] [microns $y]]
+      estimate_parasitics -placement
+    }
+    puts [format "CTS %s follows %s within %.1f ps, %d buffers at %s" $lagging $leading $gap [expr {$added}] $root]
+  }
+}
+
 # CONSTRAINTS ON THE BUILT TREE
 # Port delays are read again so that they count from the mean arrival at the registers.
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_sdc constraints/scan_en_flow.sdc
 set_propagated_clock [all_clocks]

@@ -9,19 +9,9 @@ check_placement -verbose
 check_macros
 check_supplies
 
-# OUTPUTS
-# They are written before extraction, which drops the router's patches from the database.
-set physical_cells {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-      lappend physical_cells [$master getName]
-    }
-  }
-}
+# The database is written before extraction, which drops the router's patches from it. Timing is
+# closed on these parasitics by the ECO stage, which writes the final outputs.
 write_db $build/6_final.odb
-write_def $build/final.def
-write_verilog -remove_cells $physical_cells $build/final.v
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -4,7 +4,7 @@ set build $::env(BUILD_DIR)
 if {![info exists view_stage]} {
   set view_stage 3_place
 }
-set view_dir [expr {$view_stage eq "6_final" ? "$build/handoff" : $build}]
+set view_dir [expr {$view_stage eq "7_eco" ? "$build/handoff" : $build}]
 file mkdir $view_dir
 load_stage $build/$view_stage.odb
 

@@ -1,2 +1,2 @@
-set view_stage 6_final
+set view_stage 7_eco
 source flow/zvc_slice/timing_view.tcl

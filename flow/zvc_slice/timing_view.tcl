@@ -7,12 +7,12 @@ if {![info exists view_stage]} {
 
 # The session holds the Liberty of one corner alone. The constraints give the clock port no driving
 # cell, which the model would otherwise add to every arc.
-if {$view_stage eq "6_final"} {
+if {$view_stage eq "7_eco"} {
   set view_dir $build/handoff
   set ::clock_tree_built 1
-  load_stage $build/6_final.odb
+  load_stage $build/7_eco.odb
   set_propagated_clock [all_clocks]
-  read_spef $build/6_final.spef
+  read_spef $build/final.spef
 } else {
   set view_dir $build
   load_stage $build/3_place.odb

@@ -43,3 +43,7 @@ set scan_clock "scan_clk_top rising, the first of the five phases"
 set place_density 0.60
 set max_fanout 32
 set setup_margin 25                 ;# ps kept in hand for the clock tree, routing and extraction
+
+# CLOCK TREE
+# The configuration tree follows the core tree, since scan_clk_top drives both in the test modes.
+set delayed_trees {u_clock_cfg.u_mux/Y clk_cfg clk_core}

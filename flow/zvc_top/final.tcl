@@ -12,4 +12,3 @@ read_liberty $slice_views/zvc_slice_slow.lib
 define_corner_scenes [list $slice_views/zvc_slice_fast.lib]
 
 source flow/common/final.tcl
-check_constrained $reports/6_unconstrained.txt $slice_master $sync_pattern

@@ -1,0 +1,76 @@
+set ::clock_tree_built 1
+load_stage $build/6_final.odb
+read_sdc constraints/scan_en_flow.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
+read_sdc $::env(SDC_FILE)
+read_sdc constraints/scan_en_flow.sdc
+
+# THRESHOLD SWAPS
+# The last setup misses on extracted wires are closed by moving cells on the failing paths to a
+# faster threshold flavor. The flavors of a cell share its outline and pins, so no wire moves.
+# Paths within the margin are taken too, since sign-off extracts the wires again.
+set eco_margin 5.0                  ;# ps
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set swapped 0
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -slack_max $eco_margin]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set changed 0
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(\w+?)(_ASAP7_75t_(?:R|L))$} $name -> base flavor]} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $base[dict get $faster $flavor]]
+      if {$master ne "NULL" && [$inst swapMaster $master]} {
+        incr changed
+      }
+    }
+  }
+  puts "ECO round $round: [llength $ends] ends within $eco_margin ps, $changed cells swapped"
+  incr swapped $changed
+  if {$changed == 0} {
+    break
+  }
+}
+puts "ECO $swapped cells moved to a faster flavor"
+
+# OUTPUTS
+# They are written before extraction, which drops the router's patches from the database.
+set physical_cells {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_db $build/7_eco.odb
+write_def $build/final.def
+write_verilog -remove_cells $physical_cells $build/final.v
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+read_sdc $::env(SDC_FILE)
+read_sdc constraints/scan_en_flow.sdc
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/7_setup.txt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/7_hold.txt
+foreach scene {slow fast} {
+  report_clock_skew -scenes $scene -digits 1
+  report_clock_latency -scenes $scene -digits 1
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area

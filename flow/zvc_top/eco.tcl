@@ -1,0 +1,15 @@
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/scenes.tcl
+source flow/zvc_top/config.tcl
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# The slices are timed by the views of their final database.
+set slice_views $::env(SLICE_DIR)/handoff
+read_liberty $slice_views/zvc_slice_slow.lib
+define_corner_scenes [list $slice_views/zvc_slice_fast.lib]
+
+source flow/common/eco.tcl
+check_constrained $reports/7_unconstrained.txt $slice_master $sync_pattern
