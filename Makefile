@@ -98,17 +98,16 @@ check-floorplan: $(zvc_slice_DIR)/3_place.odb
 
 # CI
 # Steps run in this order and the first failure ends the run. The slice is placed, checked and proved
-# against the RTL. The bench runs at both levels, and its mutants at the slice, where the bench
-# catches enough of them. The top is held to its constraints on its synthesized netlist and the
-# slice's views.
+# against the RTL. The bench runs at both levels with its coverage and its mutants. The top is held
+# to its constraints on its synthesized netlist and the slice's views.
 SIGNOFF_JOBS ?= 4
 CI_DIR ?= build/ci
 ci:
 	$(MAKE) zvc_slice-place
 	$(MAKE) check-floorplan
 	$(MAKE) equiv-zvc_slice EQUIV_NETLIST=$(zvc_slice_DIR)/3_place.v
-	signoff run signoff/zvc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice
-	signoff run signoff/zvc_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top
+	signoff run signoff/zvc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice
+	signoff run signoff/zvc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top
 	signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice_early
 	$(MAKE) zvc_slice-views $(zvc_top_DIR)/synth.v
 	signoff run signoff/zvc_top.toml --early $(zvc_top_DIR)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top_early

@@ -4,8 +4,8 @@ endif
 
 # CELL AND FLOORPLAN CHECKS
 # The slice is checked on its final database once there is one, and on the placed one before.
-zvc_slice_CHECK_DB ?= $(firstword $(wildcard $(zvc_slice_DIR)/6_final.odb) $(zvc_slice_DIR)/3_place.odb)
-zvc_top_CHECK_DB ?= $(zvc_top_DIR)/3_place.odb
+zvc_slice_CHECK_DB ?= $(firstword $(wildcard $(zvc_slice_DIR)/7_eco.odb) $(zvc_slice_DIR)/3_place.odb)
+zvc_top_CHECK_DB ?= $(firstword $(wildcard $(zvc_top_DIR)/7_eco.odb) $(zvc_top_DIR)/3_place.odb)
 TOP_FLOORPLAN_DB ?= $(zvc_top_DIR)/3_place.odb
 
 .PHONY: check-cells-zvc_slice check-cells-zvc_top check-top-floorplan

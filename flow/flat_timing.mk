@@ -3,9 +3,9 @@
 # each. FLAT_TOP_SPEF=none times a top that has no parasitics yet, and the summary says so.
 FLAT_DIR ?= build/flat
 FLAT_TOP_NETLIST ?= $(zvc_top_DIR)/final.v
-FLAT_TOP_SPEF ?= $(zvc_top_DIR)/6_final.spef
+FLAT_TOP_SPEF ?= $(zvc_top_DIR)/final.spef
 FLAT_SLICE_NETLIST ?= $(zvc_slice_DIR)/final.v
-FLAT_SLICE_SPEF ?= $(zvc_slice_DIR)/6_final.spef
+FLAT_SLICE_SPEF ?= $(zvc_slice_DIR)/final.spef
 FLAT_EXTRA_SDC ?=
 FLAT_MODES ?= func shift capture
 FLAT_CORNERS ?= slow fast

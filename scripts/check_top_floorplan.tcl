@@ -40,6 +40,8 @@ verdict [expr {[llength $row_y] == 1 && $west_to_east eq $slices}] \
 
 # TABLE BANKS
 # A stack is the banks that share a left edge. Its pins must lie on the edge facing the other stack.
+# Banks in a stack stand two M4 tracks apart, so that a top pin's wire clears the bank above.
+set stack_gap 0.1                   ;# um
 set stacks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $bank_master} {
@@ -64,7 +66,7 @@ foreach x [lrange $stack_x 0 1] side {west east} {
     set box [$inst getBBox]
     set column_west [expr {min($column_west, [$box xMin])}]
     set column_east [expr {max($column_east, [$box xMax])}]
-    if {$top ne "" && [$box yMin] != $top} {
+    if {$top ne "" && ([$box yMin] < $top || [um [expr {[$box yMin] - $top}]] > $stack_gap)} {
       lappend gaps [format "%.2f" [um [expr {[$box yMin] - $top}]]]
     }
     set top [$box yMax]
@@ -80,7 +82,7 @@ foreach x [lrange $stack_x 0 1] side {west east} {
     }
   }
   verdict [expr {[llength $banks] == 4 && [llength $gaps] == 0}] \
-    "$side stack of [llength $banks] banks at [format %.2f [um $x]] um, abutted [lrange $gaps 0 3]"
+    "$side stack of [llength $banks] banks at [format %.2f [um $x]] um, gaps at most $stack_gap um [lrange $gaps 0 3]"
   verdict [expr {[llength $misplaced] == 0}] \
     "$side stack pins face the middle, [llength $misplaced] do not [lrange $misplaced 0 3]"
 }
