@@ -40,8 +40,9 @@ check-scan-description: scripts/scan_description.py tests/scan/zvc_scan_descript
 	$(foreach level,$(SCAN_DESCRIPTION_LEVELS),$(call scan_description_check,$(level)))
 
 # BAD INPUTS
-# Each hand-written chain file in tests/cases/scan/ must stop the generator. The chain file with two
-# flops swapped, made from the top's by the shift check's case, must fail the check against the layout.
+# Each hand-written chain file in tests/cases/scan/ must stop the generator with its own message. The
+# chain file with two flops swapped, made from the top's by the shift check's case, must fail the
+# check against the layout with a mismatch, not with a crash.
 SCAN_DESCRIPTION_CASES := $(wildcard tests/cases/scan/description_*.txt)
 
 .PHONY: check-scan-description-cases
@@ -50,6 +51,7 @@ check-scan-description-cases: scripts/scan_description.py
 	  if python3 scripts/scan_description.py zvc_top --chains $$case --slice-chains $(zvc_slice_DIR)/scan_chains.txt \
 	    --output-dir $(SCAN_DESCRIPTION_DIR)/cases \
 	    > $(SCAN_DESCRIPTION_DIR)/case.log 2>&1; then echo "$$case: passed, not caught"; exit 1; fi; \
+	  grep -q '^scan description: ' $(SCAN_DESCRIPTION_DIR)/case.log || { echo "$$case: stopped without a message"; exit 1; }; \
 	  echo "$$case: $$(tail -1 $(SCAN_DESCRIPTION_DIR)/case.log)"; done
 	mkdir -p $(SCAN_DESCRIPTION_DIR)/swapped_flops
 	python3 tests/scan/zvc_scan_mutate.py --case tests/cases/scan/swapped_flops.case --netlist /dev/null \
@@ -58,3 +60,5 @@ check-scan-description-cases: scripts/scan_description.py
 	  SCAN_DESCRIPTION_CHAINS_zvc_top=$(SCAN_DESCRIPTION_DIR)/swapped_flops/scan_chains.txt \
 	  SCAN_DESCRIPTION_OUT=$(SCAN_DESCRIPTION_DIR)/swapped_flops; then \
 	  echo "swapped_flops: passed, not caught"; exit 1; fi
+	@grep -q '^SCAN DESCRIPTION FAIL' $(SCAN_DESCRIPTION_DIR)/swapped_flops/zvc_top/check.log \
+	  || { echo "swapped_flops: no SCAN DESCRIPTION FAIL line"; exit 1; }
