@@ -16,7 +16,7 @@ zvc_slice_SDC := constraints/zvc_slice_func.sdc
 zvc_top_SDC := constraints/zvc_top_func.sdc
 COMMON_TCL := $(wildcard flow/common/*.tcl) tools/pnr_stage.tcl tools/pnr.mk
 
-.PHONY: all synth floorplan scan-swap pdn place views picture check-floorplan ci FORCE
+.PHONY: all synth floorplan scan-swap pdn place views picture final-picture check-floorplan ci FORCE
 all: place views
 
 # CONTENT STAMPS
@@ -115,18 +115,25 @@ ci:
 # PICTURES
 # OpenROAD draws the placed DEF, since it cannot read the placer's own database. Cells show only at
 # about 0.15 um a pixel, so a picture is drawn large and then reduced to 600 pixels and 16 colours.
-# $(call draw_picture,EXTRA_LEFS)
+# $(call draw_picture,DEF,EXTRA_LEFS)
 define draw_picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(@D)/3_place.def PICTURE_PNG=$(abspath $(@D)/logs/picture.png) \
-	  PICTURE_LEFS="$(1)" openroad -no_splash -exit scripts/layout_picture.tcl > $(@D)/logs/picture.log 2>&1
-	convert $(@D)/logs/picture.png -resize 600x -colors 16 -strip $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(abspath $(@D)/logs/$(notdir $@)) \
+	  PICTURE_LEFS="$(2)" openroad -no_splash -exit scripts/layout_picture.tcl > $(@D)/logs/picture.log 2>&1
+	convert $(@D)/logs/$(notdir $@) -resize 600x -colors 16 -strip $@
 endef
 
 picture: $(zvc_slice_DIR)/zvc_slice.png $(zvc_top_DIR)/zvc_top.png
 $(zvc_slice_DIR)/zvc_slice.png: $(zvc_slice_DIR)/3_place.odb scripts/layout_picture.tcl
-	$(call draw_picture,)
+	$(call draw_picture,$(@D)/3_place.def,)
 $(zvc_top_DIR)/zvc_top.png: $(zvc_top_DIR)/3_place.odb scripts/layout_picture.tcl
-	$(call draw_picture,$(abspath $(zvc_slice_DIR)/zvc_slice.lef))
+	$(call draw_picture,$(@D)/3_place.def,$(abspath $(zvc_slice_DIR)/zvc_slice.lef))
+
+# Pictures of the final layouts, routing included.
+final-picture: $(zvc_slice_DIR)/zvc_slice_final.png $(zvc_top_DIR)/zvc_top_final.png
+$(zvc_slice_DIR)/zvc_slice_final.png: $(zvc_slice_DIR)/final.def scripts/layout_picture.tcl
+	$(call draw_picture,$(@D)/final.def,)
+$(zvc_top_DIR)/zvc_top_final.png: $(zvc_top_DIR)/final.def $(zvc_slice_DIR)/handoff/zvc_slice.lef scripts/layout_picture.tcl
+	$(call draw_picture,$(@D)/final.def,$(abspath $(zvc_slice_DIR)/handoff/zvc_slice.lef))
 
 # LATER STAGES
 include flow/late.mk

@@ -86,18 +86,29 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # TREES THAT SHARE A TEST CLOCK
-# Each entry names a tree's root pin, its clock and the clock that it must follow. In the test modes
-# one scan clock drives both trees, and chains and capture paths cross between them, so the later
-# tree is delayed by clock buffers at its root until its mean arrival is within a buffer of the other.
+# Each entry names a tree's root pin and clock, then the root pin and clock of the tree that it must
+# follow. In the test modes one scan clock drives both roots, and chains and capture paths cross
+# between the trees, so the delay from root to registers must match. The shorter tree is delayed by
+# clock buffers at its root until its mean is within a buffer of the other's.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+proc pin_arrival {pin clock} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at $pin"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+proc tree_delay {root clock} {
+  return [expr {[mean_clock_arrival $clock slow] - [pin_arrival $root $clock]}]
+}
 if {[info exists delayed_trees]} {
   source /opt/signoff/sdc.tcl
-  foreach {root lagging leading} $delayed_trees {
+  foreach {root clock leading_root leading_clock} $delayed_trees {
     set added 0
-    while {[set gap [expr {[mean_clock_arrival $leading slow] - [mean_clock_arrival $lagging slow]}]] > 20.0} {
+    while {[set gap [expr {[tree_delay $leading_root $leading_clock] - [tree_delay $root $clock]}]] > 20.0} {
       if {[incr added] > 40} {
-        error "$lagging still arrives [format %.1f $gap] ps before $leading after 40 buffers"
+        error "the $clock tree is still [format %.1f $gap] ps shorter than the $leading_clock tree after 40 buffers"
       }
       set loads [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $root]] -filter "direction == input"] {get_full_name $pin}]
       lassign [[[ord::get_db_block] findInst [lindex [split $root /] 0]] getLocation] x y
@@ -105,7 +116,7 @@ if {[info exists delayed_trees]} {
         -location [list [microns $x] [microns $y]]
       estimate_parasitics -placement
     }
-    puts [format "CTS %s follows %s within %.1f ps, %d buffers at %s" $lagging $leading $gap [expr {$added}] $root]
+    puts [format "CTS the %s tree follows the %s tree within %.1f ps, %d buffers at %s" $clock $leading_clock $gap $added $root]
   }
 }
 

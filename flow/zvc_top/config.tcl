@@ -45,5 +45,6 @@ set max_fanout 32
 set setup_margin 25                 ;# ps kept in hand for the clock tree, routing and extraction
 
 # CLOCK TREE
-# The configuration tree follows the core tree, since scan_clk_top drives both in the test modes.
-set delayed_trees {u_clock_cfg.u_mux/Y clk_cfg clk_core}
+# Behind its mux, the configuration tree follows the core tree, since scan_clk_top drives both muxes
+# in the test modes.
+set delayed_trees {u_clock_cfg.u_mux/Y clk_cfg u_clock_core.u_mux/Y clk_core}
