@@ -136,6 +136,37 @@ four banks of 16.72 um with logic between), with channels and edge strips of at 
 12 um, give a first estimate of about 700 um by 181 um. With the slice at its present
 size the top is 820.8 um by 229.0 um.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan stage derives both outlines from the synthesized netlists, with every flop
+counted at the size of its scan twin. The slice's core holds its cells and the four ROB
+macros at 46% and is 1.2 times as tall as it is wide. The top's height is the slice's
+plus the two edge strips, and its width is the four slices, three channels, two side
+strips and the table column, which holds the eight banks and the top's own cells at 50%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (scan flops counted)
+     - Macros
+     - Die
+     - Die area
+     - Utilization at the floorplan
+   * - Slice
+     - 9,970 um2
+     - 6,224 um2 (four ``fakeram7_64x256``)
+     - 173.3 x 207.9 um (1.2:1)
+     - 36,026 um2
+     - 46% of the core
+   * - Top
+     - 3,037 um2
+     - 8 ``fakeram_256x64`` and 4 slices
+     - 820.8 x 229.0 um
+     - 187,930 um2
+     - 50% of the table column's free area
+
 Clocking
 --------
 
