@@ -113,5 +113,6 @@ $(foreach level,zvc_slice zvc_top,$(foreach corner,$(CORNERS),$(eval $(call hand
 
 .PHONY: handoff
 handoff: zvc_slice-handoff zvc_top-handoff
+	$(MAKE) scan-description
 
 include tools/late.mk

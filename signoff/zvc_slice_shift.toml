@@ -5,5 +5,5 @@ name = "zvc_slice_shift"
 
 [power]
 mode = "shift"
-workload = "test=shift"
+workload = "test=shift +period_ns=4.0"
 macro_mw.fakeram7_64x256 = 0.2
