@@ -17,3 +17,12 @@ check-cells-zvc_top: $(zvc_top_CHECK_DB)
 
 check-top-floorplan: $(TOP_FLOORPLAN_DB)
 	CHECK_DB=$< $(call pnr_script,zvc_top,scripts/check_top_floorplan.tcl)
+
+# BUMP SOURCES
+# The top's sign-off reads its bump feed points from a committed file, which must match the bump
+# table of the power grid stage.
+.PHONY: check-bump-sources
+check-bump-sources: $(zvc_top_DIR)/2_pdn.odb scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(zvc_top_DIR)/bumps.txt $(zvc_top_DIR)/bump_sources.toml
+	cmp $(zvc_top_DIR)/bump_sources.toml signoff/zvc_top_bumps.toml || \
+	  { echo "signoff/zvc_top_bumps.toml is out of date: copy $(zvc_top_DIR)/bump_sources.toml over it"; false; }

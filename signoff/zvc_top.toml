@@ -1,4 +1,4 @@
-include = "signoff/zvc_top.limits.toml"
+include = ["signoff/zvc_top.limits.toml", "signoff/zvc_top_bumps.toml"]
 design = "design.json"
 patience = 2
 
