@@ -76,21 +76,21 @@ Findings
      - medium
      - One scan period without pulses before and after each capture pulse;
        ``scan_en`` changes only there.
-     - scan shift check through every chain of the slice's final netlist (``check-scan-zvc_slice``); the top's chains not yet
+     - scan shift check through every chain of the slice's final netlist (``check-scan-zvc_slice``); shift and capture through every chain of the top's final netlist, with one scan period without edges before and after each capture (``check-scan-zvc_top``); both pass
    * - R9
      - 1,056 SRAM inputs a slice, 50 ps of hold each, needed about 8.6% of the slice's
        cell area in buffers, 10.4% with shift hold.
      - medium
      - SRAM clock pins on the register tree; the kit's delay cells allowed for hold
        repair; hold buffers counted in the area estimate.
-     - hold-cell share (``check-cells``): 1.8% of the slice's cell area after routing (run signoff-1); the top not yet routed
+     - hold-cell share (``check-cells``): 1.8% of the slice's cell area after routing (run signoff-1); 3.9% at the top after its ECO stage (run top-pass-1)
    * - R10
      - At the top, bumps 50 um apart on M9 gave 2.7% drop with one source point a bump,
        against a top share of 1.6%.
      - medium
      - Slice 0.5%, top 1.9%; each bump is a set of source points on the straps under
        its pad.
-     - signoff ir of the slice in func: 0.27% (run layout-fix); the top and shift mode not yet run
+     - signoff ir of the slice: 0.30% in func (run signoff-2), 0.08% in shift (run slice-shift-ir); the top's runs are listed in ``runs/``
    * - R11
      - Adding the requirement's 4 mW to each ROB macro on top of its Liberty power made
        the macros 199 mW instead of 84.
@@ -123,7 +123,7 @@ Findings
      - low
      - These paths keep the 800 ps margin in func, or carry a shift-mode exception
        with its reason.
-     - signoff timing of the slice in shift: hold +8.1 ps, setup +1.97 ns (signoff-1); the top not yet routed
+     - signoff timing of the slice in shift: hold +6.4 ps (signoff-2); the top's shift hold misses at its slice inputs and 25 of its own paths (run top-timing-2), listed in ``signoff/pending``
    * - R16
      - Register port pins sampled by ``clk_core`` registers made the 40% budget a
        max-delay exception.
@@ -137,7 +137,7 @@ Findings
      - IR at SS (locked); 99.5% over a steady-state window; port registers within 5%
        of the period of their mean arrival; views from an SDC without the driving cell,
        one corner a session.
-     - signoff clocks of the slice: port skew 18.8 ps against 41.65 (signoff-1); ``workload``; flat timing script not yet written
+     - signoff clocks of the slice: port skew 12.2 ps against 41.65 (signoff-2); ``workload``; flat timing (``check-flat-timing``): ``clk_core`` spread 32.7 ps across both levels at SS
 
 Second reading
 --------------
@@ -191,4 +191,4 @@ Second reading
      - medium
      - VDD and VSS alternate on one 50 um grid, only those bumps are sources, and the
        top's M7 to M9 straps and the IR split are sized for 70.7 um.
-     - the top's floorplan places the alternating grid; signoff ir of the top not yet run
+     - the top's floorplan places the alternating grid, and sign-off's IR run of the top is fed at those bumps alone (``signoff/zvc_top_bumps.toml``)
