@@ -1754,12 +1754,13 @@ module zvc_tb;
     end
 
     // STATE BEFORE THE RESET
-    // Only a level without chains still holds the read and the enabled slices.
+    // Only a level without chains still holds the read and the enabled slices. A slice also
+    // needs an unstitched top, since it keeps clocking through the shift on the top's outputs.
     if (!stitched[0] && (reg_ack !== 1'b1 || reg_rdata === '0)) begin
       fail($sformatf("reg_ack %b reg_rdata %h before the reset in scan mode", reg_ack, reg_rdata));
     end
     for (int s = 0; s < SLICES; s++) begin
-      if (!stitched[s + 1] && slice_handshakes(s)[7:6] !== 2'b11) begin
+      if (!stitched[0] && !stitched[s + 1] && slice_handshakes(s)[7:6] !== 2'b11) begin
         fail($sformatf("slice %0d handshakes %b before the reset in scan mode", s, slice_handshakes(s)));
       end
     end
