@@ -1,7 +1,7 @@
 # The top's power and IR drop in shift, on the testbench's shift run. Each slice counts at its own
 # shift-mode power (15.6 mW, run slice-shift-ir), and each bank at the requirement's 0.2 mW on
 # top of its Liberty power.
-include = "signoff/zvc_top.toml"
+include = "signoff/zvc_top_base.toml"
 name = "zvc_top_shift"
 
 [power]
