@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is at the slow corner in func mode with ideal
-clocks before the clock tree, and overflow is that of a trial global route. Stages not
-reached are left empty.
+Each row is one run of the flow or of sign-off. Slack is at the slow corner in func mode,
+with ideal clocks before the clock tree, and overflow is that of global routing. Stages
+not reached are left empty. Rows marked "flow" give the flow's own timing on extracted
+wires; the others are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +97,47 @@ reached are left empty.
      - 0
      - 36,026 die
      - Macro spacing and south-band IR of the slice
+   * - signoff-2
+     - slice
+     - 16 lanes, flow of ``fd2947b``
+     - sign-off
+     - -7.6
+     - -0.017
+     - +6.4 ps
+     - 0
+     - 0
+     - 36,026 die
+     - Second whole sign-off of the slice
+   * - signoff-3
+     - slice
+     - 16 lanes, flow of ``38068d8``
+     - sign-off
+     - +33.9
+     - 0
+     - +10.5 ps
+     - 0
+     - 0
+     - 36,026 die
+     - Third whole sign-off of the slice (recorded in ``signoff.csv``)
+   * - top-pass-1
+     - top
+     - 16 lanes, flow of ``38068d8``
+     - ECO, GDS
+     - +5.0 (flow)
+     - 0
+     - +8.2 ps (flow)
+     - 0
+     - 0
+     - 187,930 die
+     - First full pass of the top
+   * - top-timing-2, top-layout-1, top-decks-1, top-ir, top-shift-ir
+     - top
+     - layout of top-pass-1
+     - sign-off, checks in groups
+     - func met; shift -190
+     - shift -0.19
+     - func met; shift -516 ps
+     - 0
+     - not finished
+     - 187,930 die
+     - First full pass of the top

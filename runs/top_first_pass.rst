@@ -105,3 +105,61 @@ was going. Functional setup and hold pass at SS, TT and FF. The failing lines:
   functional mode only, where these two clocks are unrelated. Repairing the test modes in
   the flow stopped at the first try: laypnr's hold repair reported no violation in a test
   mode's scenes. The fix planned is a hold ECO on the routed database.
+
+Power and IR drop
+-----------------
+
+The top's IR runs take only the bumps as sources (``signoff/zvc_top_bumps.toml``,
+generated from the power grid stage's bump table): 86 VDD and 84 VSS feed points on M9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Mode, workload
+     - Power
+     - Worst drop (limit 1.9%)
+   * - top-ir, slices counted at nothing
+     - func, ``workload``
+     - 39.3 mW
+     - 1.67%
+   * - top-ir, slices at 58.2 mW each
+     - func, ``workload``
+     - 272.1 mW
+     - 2.08% on VDD, fail
+   * - top-shift-ir, slices at 15.6 mW each
+     - shift, ``shift`` at 4 ns
+     - 73.3 mW
+     - 0.55%
+
+The first run counted the slices at nothing, since their timing views carry no power;
+the configuration now states each slice's power for its mode. With the slices counted,
+the drop is 1.5 to 1.7% already at the slices' M6 pins, so most of it lies in the
+M7 to M9 straps between the bumps and the slices, and the worst point, 2.08%, is among
+the top's own cells in the table column, behind its 0.12 um M5 straps. Wider M8 and M9
+straps are the next step; they were not tried in this pass.
+
+The shift run failed at first on the top's final netlist: with the top stitched, slices
+1 and 3 (RTL in that run) left their ready state during the shift, because they keep
+clocking on outputs of the top's flops, which the shift scrambles. The bench now expects a
+slice to keep its state only when the top is not stitched either (``6d899b1``).
+
+Function and decks
+------------------
+
+Equivalence of the final netlist with the synthesized one, the check against the RTL, and
+LVS passed (run top-decks-1); DRC had not finished when this record was written. Gate
+simulation failed every run on both netlists (run top-function-2):
+
+::
+
+   FAIL gatesim  final/test=workload: fails from seed1, ones: zvc_load_datapath.sv:93:
+                 Assertion failed in zvc_tb.dut.u_u_slice0.u_load_datapath   (24 of 24 items)
+
+At the top the slices run as RTL. Their reset comes from the top's synchronizer, whose
+asserting edge is synchronized, so from a random or all-ones start the slices run for up
+to three edges on their random state before the reset reaches them, and the load
+datapath's assertion fires at time 0. In the slice's own gate simulation the slice is a
+netlist without assertions, and it passes. The assertion has to wait for a first reset;
+that is an RTL change for the next session, so BIST is not yet shown on the top's final
+netlist.

@@ -9,72 +9,114 @@ banks, and holds the register port, memory BIST for all 24 SRAMs, clocking and t
 control. The design is SystemVerilog, built in ASAP7 at 1.2 GHz with staggered-clock
 scan. The slice is hardened once and placed four times.
 
-![Placed slice](runs/place2_slice.png)
+![Routed top](runs/final_top.png)
 
-The slice as placed in run place-2: the four ROB SRAMs low on both edges with their pins
-facing the centre, the M6 bands left to the top (blue), NPU pins north and AXI4 pins south.
+The routed top: four slices (their abstracts, with the M6 bands left open for the top's
+buses), the table column with its two stacks of four banks, NPU pins north and AXI4 pins
+south. The routed slice is in `runs/final_slice.png`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded under `runs/`. The bench
-figures are from the testbench at `6b76d4c`; place-2 ran the RTL of `3f3a13d`; signoff-1
-ran a slice layout synthesized from the RTL of `b35e45a`; layout-fix ran the flow of
-`638c8be`.
+Figures come from the runs named in the last column, recorded under `runs/`. The layouts
+of both levels were built by the flow of `38068d8` from the RTL of `37e0fbb`, which is the
+frozen RTL. Bench figures are from the testbench at `9b9c3d4`.
 
 | Target | Requirement | Measured | Status | Run |
 |---|---|---|---|---|
 | Compaction lanes | 16 to 32 | 16 | met | first synthesis |
-| Line rate, lowest of 8 streams | at least 99.5% of LANES/64 lines a cycle | 250.0 lines per kcycle (100%) | met | bench `workload` |
-| Load latency, first R beat to first half-line | at most 11 cycles | 11 | met | bench `latency` |
-| Setup at SS, 833 ps, 5% OCV, 25 ps uncertainty | no negative slack | slice +24.2 ps routed; top +18.5 ps placed, ideal clocks | slice met, top open | signoff-1, place-2 |
-| Hold at SS and FF in every mode, 8 ps uncertainty | no negative slack | slice +8.1 ps (shift included) | slice met, top open | signoff-1 |
-| `clk_core` skew across the hierarchy | at most 100 ps | slice alone 29.9 ps; flat not measured | open | signoff-1 |
-| Port registers near their mean clock arrival | within 5% of the period | slice 18.8 ps (limit 41.65 ps) | slice met | signoff-1 |
-| SLVT share at each level | at most 32% | slice 3.3%, top 3.5% | met at placement | place-2 |
-| Hold buffers at each level | under 10% of cell area | slice 1.8% | slice met, top open | signoff-1 |
-| Slice outline | 1.2:1 at 46% utilization | 173.3 x 207.9 um, 46% at the floorplan | met | place-2 |
-| Top channels and edge strips | at most 12 um | channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan` on place-2 |
-| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.27% (VDD), 0.25% (VSS); top not run | slice met, top open | layout-fix |
-| Static IR drop, shift | as above | not run | open | |
-| Cells, estimates | 24,000 a slice, 14,000 at the top | 58,540 and 21,424 (ceilings 72,000 and 42,000) | above estimate | place-2 |
-| No control output unknown after reset | four-state simulation | none unknown (2,983 cycles, both resets alone in traffic) | met | `check-xprop` at `abe3027` |
-| BIST on the final netlist | passes | passes with the slice's final netlist, as do the other eleven runs from three random starts and all ones; top not routed | slice met, top open | gate simulation at `6b76d4c` |
-| Mutants caught, each level | 26 of 30 and 14 of 20 in control | top 27 and 19 (`35fc01b`), slice 30 and 18 (`6b76d4c`) | met | mutant runs, CI |
-| Coverage, each level | 90% of lines and branches | 100% of lines and branches at both levels | met | coverage runs at `6b76d4c` |
+| Line rate, lowest of 8 streams | at least 99.5% of LANES/64 lines a cycle | 250.0 lines per kcycle (100%) | met | bench `workload`, signoff-3 |
+| Load latency, first R beat to first half-line | at most 11 cycles | 11 | met | bench `latency`, signoff-3 |
+| Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +33.9 ps; top met at SS, TT and FF | met | signoff-3, top-timing-2 |
+| Hold and setup, shift and capture | no negative slack | slice met (hold +10.5 ps); top: slice inputs -516 ps (SS) and -276 ps (FF) against the ideal edge, `rst_cfg_n` to `reg_ack` -190 ps, 25 own paths up to -23 ps | slice met, top open | signoff-3, top-timing-2 |
+| `clk_core` skew across the hierarchy | at most 100 ps | 32.7 ps at SS, 22.1 ps at FF, over 67,559 clock pins | met | `check-flat-timing` |
+| Flat timing, every mode and corner | no negative slack | func met at SS (+9.4 ps) and FF (+3.7 ps hold); shift and capture fail as above | open | `check-flat-timing` |
+| Port registers near their mean clock arrival | within 5% of the period | slice 11.3 ps (limit 41.65 ps); top not finished | slice met | signoff-3 |
+| SLVT share at each level | at most 32% | slice 4.4%, top 7.4% | met | `check-cells` on the ECO databases |
+| Hold buffers at each level | under 10% of cell area | slice 1.9%, top 3.9% | met | `check-cells` on the ECO databases |
+| Slice outline | 1.2:1 at 46% utilization | 173.3 x 207.9 um (36,026 um2) | met | floorplan, plan |
+| Top outline, channels and edge strips | at most 12 um | 820.8 x 229.0 um; channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan` |
+| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.30%; top 2.08% on VDD (272 mW, fed at its 86 VDD bumps only) | slice met, top open | signoff-2, top-ir |
+| Static IR drop, shift | as above | slice 0.08% (15.6 mW); top 0.55% (73.3 mW) | met | slice-shift-ir, top-shift-ir |
+| Cells, estimates | 24,000 a slice, 14,000 at the top | 58,394 and 21,274 (ceilings 72,000 and 42,000) | above estimate | signoff-2, top-layout-1 |
+| No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop` |
+| Scan shift and capture through every chain | simulation on the final netlists | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through, 8 captures a level | met | `check-scan-zvc_slice`, `check-scan-zvc_top` |
+| BIST on the final netlists | passes | slice passes in gate simulation (every run, three random starts and all ones); top: every run stops at a slice RTL assertion in its first cycle | slice met, top open | signoff-3, top-function-2 |
+| Mutants caught, each level | 26 of 30 and 14 of 20 in control | top 29 and 19, slice 30 and 18 | met | mutant runs, CI |
+| Coverage, each level | 90% of lines and branches | 100% of lines and branches at both levels | met | coverage runs, CI |
 
 ## What is closed and what is open
 
-Closed: the specification (the interface specification, the plan and the microarchitecture
-note under `doc/`), the review table, both Murphi models, the full RTL at `LANES` = 16 passing all twelve
-testbench runs at both levels, mutants and coverage at both levels, placement of both
-levels within 5% of the period, early sign-off of both levels, equivalence of the placed
-slice with its RTL, and CI.
+RTL freeze is declared at `37e0fbb` (`runs/rtl_freeze.rst`), with the outlines derived in
+the plan.
+
+Closed:
+
+- The specification, the review table, both Murphi models, and the full RTL at `LANES` =
+  16, passing all twelve testbench runs at both levels with 100% line and branch coverage
+  and the mutant bars. CI runs the bench, coverage and mutants at both levels.
+- Both levels through floorplan, scan, power grid, placement, clock tree, routing, a
+  threshold-swap ECO and GDS, with hand-off views of each (`make handoff`: GDS, abstract
+  LEF, Liberty at three corners, netlist, SPEF, the constraints of each mode and the scan
+  chain description).
+- The slice's whole sign-off (run signoff-3, layout of `38068d8`): every check passed and its
+  figures are recorded in `runs/signoff.csv`. The verdict was SIGNOFF FAIL only because the
+  pending row for the record had not yet been removed, which the `record` check requires;
+  the row is gone now, but no whole run has shown SIGNOFF PASS yet.
+- Own checks, each seen to fail on a bad input: flat timing across the hierarchy,
+  scan shift and capture through every chain of both levels' final netlists, the
+  four-state reset check, SLVT and hold-cell shares, the top's floorplan rules, the
+  bump feed points of the top's IR run, and the scan chain descriptions.
 
 Open, with the misses listed in `signoff/pending`:
 
-- The design is **not signed off**. The slice's first whole sign-off (signoff-1) failed on
-  four M4 markers where the macros stack, on IR drop under the south M6 band, and on the
-  testbench's shift run on scan-stitched netlists. Each is fixed and was shown by the
-  sign-off's own checks run alone (layout-fix, and the coverage and gate-simulation
-  checks of the shift run), but no whole sign-off of the slice has run since.
-- The top has not been through clock tree, routing or a whole sign-off. The flat timing
-  script across the hierarchy is not written, and the scan shift check has run on the
-  slice's final netlist only (8 chains, 16,002 flops, pass).
-- RTL freeze has not been declared.
+- The top is **not signed off**. No whole sign-off of the top has run. Its checks ran in
+  groups on the layout of `38068d8`: placement, macros, grid, routing, structure,
+  crossings, size, equivalence, the RTL check, LVS, power and the shift-mode IR passed;
+  timing, IR in func (2.08% against 1.9%) and gate simulation failed, and DRC and the
+  timing audits (clocks, sdc, constrained, exceptions) had not finished when this was
+  written. `runs/top_first_pass.rst` has the figures.
+- Gate simulation at the top stops in every run at a slice RTL assertion in its first cycle,
+  since the slices' synchronized reset reaches them up to three edges late from a random
+  start. The assertion must wait for a first reset (an RTL change), so BIST on the top's
+  final netlist is not yet shown.
+- In shift and capture at the top, `rst_cfg_n` to `reg_ack` misses setup by 190 ps (SS)
+  through the reset synchronizer's bypass, and 25 of the top's own paths miss hold by up
+  to 23 ps at FF (into `u_reset_cfg.meta_q`, and chain links from the register port's
+  `clk_cfg` flops into the register file). The flow repairs hold in the functional mode
+  only; a hold ECO on the routed database is the planned fix. Flat timing shows the same
+  paths and passes the functional mode at SS and FF.
+- Sign-off's hold at the slice inputs in shift and capture at the top (up to -516 ps at
+  SS) is a `tool:` row: sign-off measures these ports from the ideal edge of a scan clock
+  that reaches only slices. Flat timing stands in for it and finds no miss there.
 - Both levels are well above their cell estimates; see the first synthesis record.
+- Three mutants that the ports cannot show are listed with the reasoning.
+
 
 ## Building
 
-The flow runs from a clean checkout with the tools installed on the machine:
+The flow runs from a clean checkout with the tools installed on the machine. Every stage
+keeps its database in `build/LEVEL/` and is redone when the content of its inputs changes.
 
-- `make` builds both levels through placement and the slice's views;
-  `make zvc_slice-gds` takes the slice through the clock tree, routing and GDS.
+- `make` builds both levels through placement and the slice's early views.
+- `make zvc_slice-gds`, `make zvc_top-gds` take a level through the clock tree, routing,
+  the final stage, the ECO stage and GDS. `make handoff` writes the hand-off views of both
+  levels to `build/LEVEL/handoff/`.
 - `make ci` is the test command, which `.ci/run` calls: the slice's flow through
   placement, the floorplan check, equivalence of the placed slice, `signoff run` with
-  `lock,design,bench,mutants` at both levels, and the early sign-off of both levels.
-- `make model` runs the two Murphi models; it needs the Debian package `rumur` and runs
-  outside CI.
+  `lock,design,bench,coverage,mutants` at both levels, and the early sign-off of both
+  levels.
+- Own checks: `check-flat-timing`, `check-scan-zvc_slice`, `check-scan-zvc_top`,
+  `check-scan-description`, `check-xprop`, `check-cells-zvc_slice`, `check-cells-zvc_top`,
+  `check-floorplan`, `check-top-floorplan`, `check-bump-sources`. Each was seen to fail on
+  a bad input. `test-flat-timing`, `check-scan-zvc_top-cases` and
+  `check-scan-description-cases` run theirs again, and `XPROP_CASE=tests/cases/xprop` points
+  the four-state check at its bad RTL.
+- `make final-picture` draws the routed layouts; `make model` runs the two Murphi models
+  (Debian package `rumur`, outside CI).
 
-Sign-off is the machine's `signoff` command, configured in `signoff/`; the project needs it
-installed. The synthesis, place-and-route, simulation and equivalence tools, with their
-versions and the step each runs, are described in `tools/README.rst`.
+Sign-off is the machine's `signoff` command, configured in `signoff/` (`zvc_slice.toml`,
+`zvc_top.toml`, and the shift-mode power and IR runs `zvc_slice_shift.toml` and
+`zvc_top_shift.toml`); the project needs it installed. Whole runs are started by hand, for
+example `signoff run signoff/zvc_slice.toml -j 6 --out build/signoff/zvc_slice`. The
+synthesis, place-and-route, simulation and equivalence tools, with their versions and the
+step each runs, are described in `tools/README.rst`.
