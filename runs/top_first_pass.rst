@@ -163,3 +163,37 @@ datapath's assertion fires at time 0. In the slice's own gate simulation the sli
 netlist without assertions, and it passes. The assertion has to wait for a first reset;
 that is an RTL change for the next session, so BIST is not yet shown on the top's final
 netlist.
+
+Flat timing
+-----------
+
+``check-flat-timing`` read both levels' final netlists and SPEF (the slice's once for each
+copy) in every mode at SS and FF, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - ``clk_core`` spread (limit 100 ps)
+   * - func, SS
+     - +9.4 ps
+     - +14.6 ps
+     - 32.7 ps over 67,559 clock pins
+   * - func, FF
+     - +171.7 ps
+     - +3.7 ps
+     - 22.1 ps
+   * - shift and capture, SS
+     - -272.1 ps (``rst_cfg_n`` to ``reg_ack``)
+     - -24.8 ps (``scan_in[1]`` into ``u_reset_cfg.meta_q``)
+     -
+   * - shift and capture, FF
+     - met
+     - -21.9 ps (same path), register port to register file links -9.6 ps
+     -
+
+The functional mode passes across the hierarchy at both corners. The test-mode misses
+are the ones that sign-off reports at the top, and flat timing finds no hold miss at any
+slice input.

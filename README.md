@@ -19,7 +19,7 @@ south. The routed slice is in `runs/final_slice.png`.
 
 Figures come from the runs named in the last column, recorded under `runs/`. The layouts
 of both levels were built by the flow of `38068d8` from the RTL of `37e0fbb`, which is the
-frozen RTL. Bench figures are from the testbench at `9b9c3d4`.
+frozen RTL. Bench figures are from the testbench at `6d899b1`.
 
 | Target | Requirement | Measured | Status | Run |
 |---|---|---|---|---|
@@ -35,7 +35,7 @@ frozen RTL. Bench figures are from the testbench at `9b9c3d4`.
 | Hold buffers at each level | under 10% of cell area | slice 1.9%, top 3.9% | met | `check-cells` on the ECO databases |
 | Slice outline | 1.2:1 at 46% utilization | 173.3 x 207.9 um (36,026 um2) | met | floorplan, plan |
 | Top outline, channels and edge strips | at most 12 um | 820.8 x 229.0 um; channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan` |
-| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.30%; top 2.08% on VDD (272 mW, fed at its 86 VDD bumps only) | slice met, top open | signoff-2, top-ir |
+| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.30%; top 2.08% on VDD (272 mW, fed at its 86 VDD bumps only) | slice met, top open | signoff-3, top-ir |
 | Static IR drop, shift | as above | slice 0.08% (15.6 mW); top 0.55% (73.3 mW) | met | slice-shift-ir, top-shift-ir |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,394 and 21,274 (ceilings 72,000 and 42,000) | above estimate | signoff-2, top-layout-1 |
 | No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop` |
@@ -90,6 +90,11 @@ Open, with the misses listed in `signoff/pending`:
   that reaches only slices. Flat timing stands in for it and finds no miss there.
 - Both levels are well above their cell estimates; see the first synthesis record.
 - Three mutants that the ports cannot show are listed with the reasoning.
+- Weaknesses seen and not closed: the top's floorplan check now allows a two-track gap
+  between banks, and that rule was not shown failing on a bad layout; the capture check of
+  the scan simulation compares the netlist with itself and finds no logic error; the
+  flow's setup figure reads a few ps better than sign-off's; the top's shift-mode hold is
+  repaired only where the functional mode sees the same paths.
 
 
 ## Building
