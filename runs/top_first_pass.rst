@@ -39,6 +39,20 @@ Four faults were found and fixed on the way:
 Routing and ECO
 ---------------
 
+Global routing of the top, after repair (the slice's M3 and M4 run at 27% and 24%):
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Congestion
+   M2       1440182    53291     3.70%      0 / 0 / 0
+   M3       1732826   194026    11.20%      0 / 0 / 0
+   M4       1321027    99214     7.51%      0 / 0 / 0
+   M5       1415449   134478     9.50%      0 / 0 / 0
+   M6       2320203   122179     5.27%      0 / 0 / 0
+   M7       3806612    73698     1.94%      0 / 0 / 0
+   Tightest area (415.0, 207.5) (417.2, 209.8) um: 100% of what detailed routing can fill
+
+
 The six spacing markers of the first route lay where the banks of a stack abutted, as in
 the slice. The banks now stand two M4 tracks apart. Global routing leaves no overflow and
 detailed routing no marker.
