@@ -61,6 +61,29 @@ Physical
 Hand-off views
 --------------
 
-The slice's abstract LEF and its timing views at the slow, typical and fast corners are
-written by the flow, one corner a session. GDS is written for the slice. The top's
-routing, GDS, netlist, SPEF and timing views are not built yet.
+``make handoff`` writes each level's views to ``build/LEVEL/handoff/`` from the database
+of its ECO stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``LEVEL.gds``; the SRAMs are empty cells, as the kit gives them no layout
+   * - Abstract
+     - ``LEVEL.lef``; the slice's blocks M1 to M6 and opens the M6 bands
+   * - Timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``, one corner a session,
+       with propagated clocks, so the slice's views carry its insertion delay
+   * - Netlist and parasitics
+     - ``LEVEL.v`` (no fill, decap or tap cells), ``LEVEL.spef``
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``, written by the timer
+       with numbers in place of the mean-arrival references
+   * - Scan chains
+     - ``LEVEL_scan.def`` (SCANCHAINS, with the slices' chains as one element each at
+       the top) and ``LEVEL_scan_chains.txt`` (ports, length, order, clock and phase)
+
+The top's timing views leave out its path exceptions, so they are tighter than the top
+itself. The top is not yet signed off; the open items are in the README.
