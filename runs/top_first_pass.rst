@@ -162,7 +162,9 @@ Function and decks
 ------------------
 
 Equivalence of the final netlist with the synthesized one, the check against the RTL, and
-LVS passed (run top-decks-1); DRC had not finished when this record was written. Gate
+LVS passed (run top-decks-1). Its DRC was stopped after 154 of 382 windows, and the timing
+audits of run top-timing-2 (clocks, sdc, constrained, exceptions) after two hours, to end
+the session between runs; neither has a result. Gate
 simulation failed every run on both netlists (run top-function-2):
 
 ::

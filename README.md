@@ -30,7 +30,7 @@ frozen RTL. Bench figures are from the testbench at `6d899b1`.
 | Hold and setup, shift and capture | no negative slack | slice met (hold +10.5 ps); top: slice inputs -516 ps (SS) and -276 ps (FF) against the ideal edge, `rst_cfg_n` to `reg_ack` -190 ps, 25 own paths up to -23 ps | slice met, top open | signoff-3, top-timing-2 |
 | `clk_core` skew across the hierarchy | at most 100 ps | 32.7 ps at SS, 22.1 ps at FF, over 67,559 clock pins | met | `check-flat-timing` |
 | Flat timing, every mode and corner | no negative slack | func met at SS (+9.4 ps) and FF (+3.7 ps hold); shift and capture fail as above | open | `check-flat-timing` |
-| Port registers near their mean clock arrival | within 5% of the period | slice 11.3 ps (limit 41.65 ps); top not finished | slice met | signoff-3 |
+| Port registers near their mean clock arrival | within 5% of the period | slice 11.3 ps (limit 41.65 ps); top not measured (its run was stopped) | slice met, top open | signoff-3 |
 | SLVT share at each level | at most 32% | slice 4.4%, top 7.4% | met | `check-cells` on the ECO databases |
 | Hold buffers at each level | under 10% of cell area | slice 1.9%, top 3.9% | met | `check-cells` on the ECO databases |
 | Slice outline | 1.2:1 at 46% utilization | 173.3 x 207.9 um (36,026 um2) | met | floorplan, plan |
@@ -72,9 +72,8 @@ Open, with the misses listed in `signoff/pending`:
 - The top is **not signed off**. No whole sign-off of the top has run. Its checks ran in
   groups on the layout of `38068d8`: placement, macros, grid, routing, structure,
   crossings, size, equivalence, the RTL check, LVS, power and the shift-mode IR passed;
-  timing, IR in func (2.08% against 1.9%) and gate simulation failed, and DRC and the
-  timing audits (clocks, sdc, constrained, exceptions) had not finished when this was
-  written. `runs/top_first_pass.rst` has the figures.
+  timing, IR in func (2.08% against 1.9%) and gate simulation failed. DRC and the timing
+  audits (clocks, sdc, constrained, exceptions) were stopped unfinished after two hours. `runs/top_first_pass.rst` has the figures.
 - Gate simulation at the top stops in every run at a slice RTL assertion in its first cycle,
   since the slices' synchronized reset reaches them up to three edges late from a random
   start. The assertion must wait for a first reset (an RTL change), so BIST on the top's
