@@ -117,7 +117,7 @@ was going. Functional setup and hold pass at SS, TT and FF. The failing lines:
   reset pin into ``u_reset_cfg.meta_q``, and chain links from the register port
   (``clk_cfg``) into the register file (``clk_core``). The flow repairs hold in the
   functional mode only, where these two clocks are unrelated. Repairing the test modes in
-  the flow stopped at the first try: laypnr's hold repair reported no violation in a test
+  the flow stopped at the first try: the hold repair reported no violation in a test
   mode's scenes. The fix planned is a hold ECO on the routed database.
 
 Power and IR drop
