@@ -90,7 +90,17 @@ module zvc_load_datapath
   end
 
   // A line reads the line register for LINE_CHUNKS cycles, so the next may not come earlier.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(in_valid && later_valid));
+  // The check starts at the first reset: before it the registers hold their power-up state,
+  // and at the top the slices' reset arrives some edges after the clock starts. The flag feeds
+  // only the assertion, so synthesis drops it.
+  logic check_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) check_armed <= 1'b1;
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_armed !== 1'b1)
+                   !(in_valid && later_valid));
 
   // CHUNK COUNT
   logic                          chunk_valid;

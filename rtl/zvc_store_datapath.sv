@@ -69,8 +69,16 @@ module zvc_store_datapath
       upper_nonzero <= beat_nonzero[HALF_VALUES-1 -: LANES];
     end
 
-    // The upper chunk takes the compaction stage in the cycle after its beat.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |=> !in_valid);
+    // The upper chunk takes the compaction stage in the cycle after its beat. The check starts
+    // at the first reset, as in the load datapath; the flag feeds only the assertion.
+    logic check_armed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) check_armed <= 1'b1;
+    end
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || check_armed !== 1'b1)
+                     in_valid |=> !in_valid);
 
     // The selects use upper_valid, a local flop, to keep the feed handshake off the prefix sum.
     assign chunk_valid = in_valid || upper_valid;
