@@ -12,6 +12,9 @@ switch $stage {
   place {
     check_run {placement power_grid}
   }
+  scan_hold {
+    check_run {placement power_grid}
+  }
   cts {
     if {$level eq "zvc_top"} {
       check_run {placement power_grid clocked setup hold limits}
