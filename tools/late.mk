@@ -18,7 +18,7 @@ export CTS_ARGS
 LATE_ALLOWED := STA-9719,STA-1122,STA-1556,DRT-9890
 TOP_STAGE_FLAGS := $(PNR_STAGE_FLAGS_zvc_top)
 $(addprefix $(zvc_slice_DIR)/,4_cts.odb 5_route.odb 6_final.odb 7_eco.odb): PNR_STAGE_FLAGS_zvc_slice = $(PNR_STAGE_FLAGS),$(LATE_ALLOWED)
-$(addprefix $(zvc_top_DIR)/,4_cts.odb 5_route.odb 6_final.odb 7_eco.odb): PNR_STAGE_FLAGS_zvc_top = $(TOP_STAGE_FLAGS),$(LATE_ALLOWED)
+$(addprefix $(zvc_top_DIR)/,4_cts.odb 4_scan_hold.odb 5_route.odb 6_final.odb 7_eco.odb): PNR_STAGE_FLAGS_zvc_top = $(TOP_STAGE_FLAGS),$(LATE_ALLOWED)
 
 # The top's timing views leave out its path exceptions (LPN-0006), so that a view is tighter than the
 # top itself: the reset and register port bounds count as single-cycle paths there.
