@@ -1,7 +1,7 @@
 # SETTINGS
 set skew_limit 100.0                ;# ps, clk_core across both levels
 set path_count 20
-set mode_file signoff/zvc_top.toml
+set mode_file signoff/zvc_top_base.toml  ;# the top settings that hold the modes
 
 set summary {}
 set failures {}
