@@ -302,6 +302,13 @@ The 1,056 SRAM inputs of a slice each ask about 50 ps of hold, so the SRAM clock
 on the register tree rather than a macro tree, and hold repair may use the kit's delay
 cells.
 
+The functional constraints cut the paths between ``clk_core`` and ``clk_cfg``, which are
+asynchronous, so the functional hold repair does not see the scan links between the two
+domains, which one scan clock drives in the test modes, nor the pins that the tester
+drives. At the top a stage between the clock tree and routing times shift and capture at
+FF and puts a delay cell ahead of each of the top's own endpoints within 10 ps of a hold
+miss.
+
 Floorplan
 ---------
 
@@ -334,10 +341,20 @@ Top
   synchronizers between them.
 - Register port pins on the west edge, with repeaters in the channels. Channels and
   edge strips are at most 12 um.
+- ``rst_cfg_n`` stands on the west edge beside ``reg_ack``. In shift and capture
+  ``scan_mode`` bypasses the configuration reset's synchronizer, and the reset, which
+  forces ``reg_ack`` low, then runs from pin to pin within the fifth of the scan period
+  that the two 40% port budgets leave. From the south edge of the table column it took
+  990 ps at SS against 800. The bypass and the gate stand beside the two pins; the
+  synchronizer's two flops stand together at the root of the configuration clock tree.
+  ``rst_core_n`` and the other test and clock ports stay on the south edge of the table
+  column.
 - Each slice's scan pins sit on the north edge over the channel beside that slice, so
   that they meet the 40% budget of the scan period; from the table column they were up to
   300 um away.
-- The top routes to M7. M8 and M9 carry power over the whole block from the bumps.
+- The top routes to M7. M8 and M9 carry power over the whole block from the bumps, in
+  straps of 1.8 um at a 6 um pitch for each rail (the kit allows at most 2 um). At 1.6 um
+  and a 10 um pitch the drop was 2.08% against 1.9%.
 
 Verification
 ------------

@@ -17,7 +17,7 @@ $$($(1)_DIR)/4_cts.sum: $$($(1)_DIR)/3_place.odb flow/$(1)/cts.tcl $$($(1)_LATE_
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/4_cts.sum
 	$$(call pnr_stage,$(1),cts)
 
-$$($(1)_DIR)/5_route.sum: $$($(1)_DIR)/4_cts.odb flow/$(1)/route.tcl $$($(1)_LATE_SETTINGS) FORCE
+$$($(1)_DIR)/5_route.sum: $$($(1)_ROUTE_INPUT) flow/$(1)/route.tcl $$($(1)_LATE_SETTINGS) FORCE
 	$$(stamp)
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/5_route.sum
 	$$(call pnr_stage,$(1),route)
@@ -42,8 +42,21 @@ $(1)-eco: $$($(1)_DIR)/7_eco.odb
 $(1)-gds: $$($(1)_DIR)/final.gds
 endef
 
+# The top repairs hold in the test modes in a stage of its own between the clock tree and routing.
+zvc_slice_ROUTE_INPUT := $(zvc_slice_DIR)/4_cts.odb
+zvc_top_ROUTE_INPUT := $(zvc_top_DIR)/4_scan_hold.odb
+
 $(eval $(call late_stages,zvc_slice,))
 $(eval $(call late_stages,zvc_top,$(SLICE_HANDOFF)/zvc_slice_slow.lib $(SLICE_HANDOFF)/zvc_slice_fast.lib))
+
+TOP_TEST_SDC := constraints/zvc_top_shift.sdc constraints/zvc_top_capture.sdc constraints/zvc_top_test_ports.sdc \
+  constraints/zvc_top_env.sdc
+$(zvc_top_DIR)/4_scan_hold.sum: $(zvc_top_DIR)/4_cts.odb flow/zvc_top/scan_hold.tcl $(TOP_TEST_SDC) $(zvc_top_LATE_SETTINGS) FORCE
+	$(stamp)
+$(zvc_top_DIR)/4_scan_hold.odb: $(zvc_top_DIR)/4_scan_hold.sum
+	$(call pnr_stage,zvc_top,scan_hold)
+.PHONY: zvc_top-scan-hold
+zvc_top-scan-hold: $(zvc_top_DIR)/4_scan_hold.odb
 
 # GDS
 # Cells are streamed as instances of the kit's layouts, and each slice as an instance of its own

@@ -9,7 +9,19 @@ read_sdc constraints/scan_en_flow.sdc
 # THRESHOLD SWAPS
 # The last setup misses on extracted wires are closed by moving cells on the failing paths to a
 # faster threshold flavor. The flavors of a cell share its outline and pins, so no wire moves.
-# Paths within the margin are taken too, since sign-off extracts the wires again.
+# Paths within the margin are taken too, since sign-off extracts the wires again. Cells that drive
+# a clock net are left alone: a path from a port counts from a reference register's clock, and at
+# the top the swaps reached the tree's buffers there, which also feed the slices' clocks; a port
+# path into a slice fell from -3.7 ps to -18.7 ps.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set eco_margin 5.0                  ;# ps
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set swapped 0
@@ -22,7 +34,7 @@ for {set round 1} {$round <= 10} {incr round} {
   foreach end $ends {
     foreach pin [[$end path] pins] {
       set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
-      if {$inst eq "NULL"} {
+      if {$inst eq "NULL" || [drives_clock $inst]} {
         continue
       }
       set name [[$inst getMaster] getName]

@@ -1,5 +1,9 @@
 set ::clock_tree_built 1
-load_stage $build/4_cts.odb
+# A level may put a stage between the clock tree and routing.
+if {![info exists route_input]} {
+  set route_input 4_cts.odb
+}
+load_stage $build/$route_input
 read_sdc constraints/scan_en_flow.sdc
 set_propagated_clock [all_clocks]
 

@@ -11,8 +11,8 @@ set block_grid 2.16                 ;# common step of the rows and of the M4 and
 
 # PINS
 set north_pins {npu* scan_in* scan_out*}   ;# scan ports of chains 8 and up, beside their slices
-set south_pins {axi* clk_* rst_* scan_*}
-set west_pins {reg_*}
+set south_pins {axi* clk_* rst_core_n scan_*}
+set west_pins {reg_* rst_cfg_n}          ;# the configuration reset stands beside reg_ack
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
@@ -25,8 +25,8 @@ set tap_distance 25
 set m5_straps {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set m6_straps {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5}
 set m7_straps {-width 0.544 -spacing 0.16 -pitch 5.4 -offset 1.0}
-set m8_straps {-width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0}
-set m9_straps {-width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0}
+set m8_straps {-width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0}
+set m9_straps {-width 1.8 -spacing 1.2 -pitch 6.0 -offset 2.0}
 set bank_m5_straps {-width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0}
 set bump_pitch 50.0                 ;# VDD and VSS alternate on one grid
 set bump_pad 16.0

@@ -98,11 +98,15 @@ foreach name $slices index {0 1 2 3} x $slice_x {
   set_io_pin_constraint -pin_names [get_ports axi${index}_*] -region bottom:$span
 }
 set_io_pin_constraint -pin_names [get_ports $west_pins] -region left:*
+# In the test modes scan_mode bypasses the configuration reset's synchronizer, and the reset, which
+# forces reg_ack low, runs from pin to pin within the fifth of the scan period that the two port
+# budgets leave. The two pins stand together, and placement puts the bypass and the gate beside them.
+set_io_pin_constraint -group -order -pin_names [get_ports {rst_cfg_n reg_ack}]
 
 # The scan ports of a slice's chains stand on the north edge over the channel beside its pin edge,
 # near its scan pins. In the table column they were up to 300 um from the outer slices, too far for
 # the test port budget in the functional mode.
-set top_test_ports [get_ports {clk_* rst_* scan_mode scan_en}]
+set top_test_ports [get_ports {clk_* rst_core_n scan_mode scan_en}]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lappend top_test_ports {*}[get_ports [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
 }

@@ -11,5 +11,7 @@ set slice_views $::env(SLICE_DIR)/handoff
 read_liberty $slice_views/zvc_slice_slow.lib
 define_corner_scenes [list $slice_views/zvc_slice_fast.lib]
 
+# Routing starts from the database on which hold in the test modes was repaired.
+set route_input 4_scan_hold.odb
 source flow/common/route.tcl
 check_constrained $reports/5_unconstrained.txt $slice_master $sync_pattern
