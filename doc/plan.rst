@@ -306,7 +306,7 @@ The functional constraints cut the paths between ``clk_core`` and ``clk_cfg``, w
 asynchronous, so the functional hold repair does not see the scan links between the two
 domains, which one scan clock drives in the test modes, nor the pins that the tester
 drives. At the top a stage between the clock tree and routing times shift and capture at
-FF and puts a delay cell ahead of each of the top's own endpoints within 10 ps of a hold
+FF and puts a delay cell ahead of each of the top's own endpoints within 25 ps of a hold
 miss.
 
 Floorplan

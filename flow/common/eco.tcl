@@ -22,7 +22,9 @@ proc drives_clock {inst} {
   return 0
 }
 
-set eco_margin 5.0                  ;# ps
+if {![info exists eco_margin]} {
+  set eco_margin 5.0                ;# ps
+}
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set swapped 0
 for {set round 1} {$round <= 10} {incr round} {

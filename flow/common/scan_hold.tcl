@@ -17,7 +17,7 @@ set fast_libraries [read_fast_libraries $fast_views]
 define_test_mode_scenes $test_modes $fast_libraries
 estimate_parasitics -placement
 
-set hold_margin 10.0                ;# ps, for routing and extraction
+set hold_margin 25.0                ;# ps; routing and extraction took up to 17 ps of 10 (run top-pass-2)
 set delay_cells [get_lib_cells */HB*_ASAP7_75t_R]
 unset_dont_use $delay_cells
 repair_test_mode_hold $test_modes $hold_margin $block_pattern -placement
