@@ -57,8 +57,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # SCAN INPUTS AT A CONFIGURATION FLOP
 # A chain that starts on a clk_cfg flop takes its scan input there. That path exists only while
 # scan_en is high, and scan_en is held low in this mode, but the kit's scan flop checks SI whatever
-# SE is, and the crossing bound above would count the input's clk_core latency into it.
-set_false_path -setup -from [get_ports scan_in*] -to [get_clocks clk_cfg]
+# SE is. The input's delay counts from clk_core, so the crossing bound above covers the path. A
+# false path here left it without a bound, which sign-off's crossing rule does not accept (run
+# top-whole-1, u_reset_cfg.meta_q).
 
 # RESETS
 # Both reset pins are asynchronous and enter a two-flop synchronizer on their own clock. The bound

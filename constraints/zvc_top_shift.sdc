@@ -22,7 +22,9 @@ source [file join [file dirname [info script]] zvc_top_test_ports.sdc]
 # PATHS BETWEEN LEVELS
 # Every chain stays within its level, so each path between a slice and the top's flops ends on a
 # functional input, which the scan flop ignores while scan_en is high. The kit's scan flop checks D
-# whatever SE is, so setup on these paths is cut here. Hold stays timed.
+# whatever SE is, so setup on these paths is bound by one scan period, without the clock latencies,
+# in place of the phase relation. Hold stays timed. A false path here left these crossings without
+# a bound, which sign-off's crossing rule does not accept (run top-whole-1).
 set slice_clocks [get_clocks {scan_clk_s0 scan_clk_s1 scan_clk_s2 scan_clk_s3}]
-set_false_path -setup -from $slice_clocks -to [get_clocks scan_clk_top]
-set_false_path -setup -from [get_clocks scan_clk_top] -to $slice_clocks
+set_max_delay 4000 -ignore_clock_latency -from $slice_clocks -to [get_clocks scan_clk_top]
+set_max_delay 4000 -ignore_clock_latency -from [get_clocks scan_clk_top] -to $slice_clocks

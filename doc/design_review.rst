@@ -123,7 +123,7 @@ Findings
      - low
      - These paths keep the 800 ps margin in func, or carry a shift-mode exception
        with its reason.
-     - signoff timing of the slice in shift: hold +6.4 ps (signoff-2); the top's shift hold misses at its slice inputs and 25 of its own paths (run top-timing-2), listed in ``signoff/pending``
+     - signoff timing of the slice in shift: hold +6.4 ps (signoff-2); at the top the shift constraints bound the paths between levels by one scan period (sign-off's crossing rule, run top-whole-1); the top's test-mode hold at its slice inputs is a ``tool:`` row in ``signoff/pending``
    * - R16
      - Register port pins sampled by ``clk_core`` registers made the 40% budget a
        max-delay exception.

@@ -276,9 +276,12 @@ hold budget of -5 ps after the offset.
      - 1660
      - -5
 
-Functional paths between levels are also timed in shift against staggered edges 800 ps
-apart. The split above keeps that margin: the slice uses 375 ps and the top 400 ps of
-each shared path, so no shift-mode exception is needed.
+Functional paths between levels would also be timed in shift against staggered edges
+800 ps apart, since the scan flop's D setup arc has no condition. They end on functional
+inputs that the scan flops ignore while ``scan_en`` is high, so the shift constraints bound
+them by one scan period without clock latencies, and hold between levels stays timed. The
+split above also keeps 800 ps for them: the slice uses 375 ps and the top 400 ps of each
+shared path.
 
 IR drop
 ~~~~~~~
