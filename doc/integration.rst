@@ -53,8 +53,14 @@ Test
 Physical
 --------
 
-- NPU streams on the north edge, AXI4 on the south edge, the register port on the west
-  edge. Each slice's scan pins sit on the north edge over the channel beside it.
+- NPU streams on the north edge, AXI4 on the south edge, the register port and
+  ``rst_cfg_n`` on the west edge, ``rst_cfg_n`` beside ``reg_ack``. Each slice's scan pins
+  sit on the north edge over the channel beside it; ``rst_core_n``, the clocks and the
+  other test ports sit on the south edge below the table column.
+- In shift and capture ``rst_cfg_n`` reaches ``reg_ack`` through the reset
+  synchronizer's bypass and the gate that forces ``reg_ack`` low, a path from pin to pin
+  that the test-mode port budgets (40% of the scan period on each side) leave 800 ps for.
+- The top's M8 and M9 power straps are 1.8 um wide at a 6 um pitch for each rail.
 - The top routes signals up to M7. M8 and M9 carry power over the whole block.
 - VDD and VSS bumps alternate on one 50 um grid. Only those bumps feed the grid.
 

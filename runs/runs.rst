@@ -141,3 +141,91 @@ wires; the others are sign-off's.
      - not finished
      - 187,930 die
      - First full pass of the top
+   * - top-gatesim-3
+     - top
+     - layout of top-pass-1, RTL ``957242c``
+     - sign-off, gatesim only
+     -
+     -
+     -
+     -
+     -
+     -
+     - Gate simulation passes 24 of 24 once the assertions wait for a first reset
+   * - top-whole-1
+     - top
+     - layout of top-pass-1, RTL ``957242c``
+     - whole sign-off (recorded)
+     - +0.1 (capture: -190)
+     - 0 (capture: -0.19)
+     - func +1.9 ps; test modes -516 ps (slice inputs, SS)
+     - 0
+     - 0
+     - 187,930 die
+     - First whole sign-off of the top: 24 checks pass; constrained and levels fail
+   * - top-pass-2
+     - top
+     - flow ``c6eff12``
+     - ECO, GDS
+     - +5.0 (flow)
+     - 0
+     - +7.0 ps (flow)
+     - 0
+     - 0
+     - 187,930 die
+     - Second pass of the top
+   * - top-ir-2
+     - top
+     - layout of top-pass-2
+     - sign-off, power and IR
+     -
+     -
+     -
+     -
+     -
+     -
+     - Second pass of the top: IR 1.458% (VDD)
+   * - top-pass-3
+     - top
+     - flow ``c5ab4d2``
+     - ECO, GDS
+     - +8.4 (flow)
+     - 0
+     - +7.1 ps (flow)
+     - 0
+     - 0
+     - 187,930 die
+     - Second pass of the top: flat timing passes every mode
+   * - top-timing-3
+     - top
+     - layout of top-pass-3
+     - sign-off, slack and electrical
+     - -0.05
+     - -0.00005
+     - test modes: -0.5 ps (one own path, FF), -512 ps (slice inputs, SS)
+     -
+     -
+     -
+     - Second pass of the top
+   * - top-gatesim-4
+     - top
+     - layout of top-pass-3
+     - sign-off, gatesim only
+     -
+     -
+     -
+     -
+     -
+     -
+     - Second pass of the top: 24 of 24
+   * - top-ir-3
+     - top
+     - layout of top-pass-3
+     - sign-off, power and IR
+     -
+     -
+     -
+     -
+     -
+     -
+     - Second pass of the top: IR 1.458% (VDD), 1.266% (VSS), 272.5 mW

@@ -17,37 +17,41 @@ south. The routed slice is in `runs/final_slice.png`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded under `runs/`. The layouts
-of both levels were built by the flow of `38068d8` from the RTL of `37e0fbb`, which is the
-frozen RTL. Bench figures are from the testbench at `6d899b1`.
+Figures come from the runs named in the last column, recorded under `runs/`. The slice's
+layout was built by the flow of `38068d8`; the top's final layout by the flow of `c5ab4d2`
+(rebuilt byte for byte at `e531cc7`, run top-pass-3). The RTL is the frozen `37e0fbb` with
+the datapath assertions of `957242c`, which synthesis drops. Bench figures are from the
+testbench at `6d899b1`.
 
 | Target | Requirement | Measured | Status | Run |
 |---|---|---|---|---|
 | Compaction lanes | 16 to 32 | 16 | met | first synthesis |
-| Line rate, lowest of 8 streams | at least 99.5% of LANES/64 lines a cycle | 250.0 lines per kcycle (100%) | met | bench `workload`, signoff-3 |
-| Load latency, first R beat to first half-line | at most 11 cycles | 11 | met | bench `latency`, signoff-3 |
-| Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +33.9 ps; top met at SS, TT and FF | met | signoff-3, top-timing-2 |
-| Hold and setup, shift and capture | no negative slack | slice met (hold +10.5 ps); top: slice inputs -516 ps (SS) and -276 ps (FF) against the ideal edge, `rst_cfg_n` to `reg_ack` -190 ps, 25 own paths up to -23 ps | slice met, top open | signoff-3, top-timing-2 |
-| `clk_core` skew across the hierarchy | at most 100 ps | 32.7 ps at SS, 22.1 ps at FF, over 67,559 clock pins | met | `check-flat-timing` |
-| Flat timing, every mode and corner | no negative slack | func met at SS (+9.4 ps) and FF (+3.7 ps hold); shift and capture fail as above | open | `check-flat-timing` |
-| Port registers near their mean clock arrival | within 5% of the period | slice 11.3 ps (limit 41.65 ps); top not measured (its run was stopped) | slice met, top open | signoff-3 |
-| SLVT share at each level | at most 32% | slice 4.4%, top 7.4% | met | `check-cells` on the ECO databases |
-| Hold buffers at each level | under 10% of cell area | slice 1.9%, top 3.9% | met | `check-cells` on the ECO databases |
+| Line rate, lowest of 8 streams | at least 99.5% of LANES/64 lines a cycle | 250.0 lines per kcycle (100%) | met | bench `workload`, signoff-3, top-whole-1 |
+| Load latency, first R beat to first half-line | at most 11 cycles | 11 | met | bench `latency`, signoff-3, top-whole-1 |
+| Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +33.9 ps; top -0.05 ps on one port path into `u_slice0` (its input carries two hold buffers) | slice met, top open | signoff-3, top-timing-3 |
+| Setup, shift and capture | no negative slack | slice met; top met (`rst_cfg_n` to `reg_ack`, -190 ps in the first pass, now meets) | met | signoff-3, top-timing-3 |
+| Hold, shift and capture | no negative slack | slice +10.5 ps; top: one own path -0.5 ps at FF; slice inputs -512 ps (SS) and -266 ps (FF) measured from the ideal edge (`tool:` row) | slice met, top open | signoff-3, top-timing-3 |
+| `clk_core` skew across the hierarchy | at most 100 ps | 36.1 ps at SS, 21.3 ps at FF, over 67,559 clock pins | met | `check-flat-timing`, top-pass-3 |
+| Flat timing, every mode and corner | no negative slack | every mode passes at SS and FF: func setup +6.12 ps, hold +0.22 ps; shift and capture hold +0.17 ps (FF) | met | `check-flat-timing`, top-pass-3 |
+| Port registers near their mean clock arrival | within 5% of the period | slice 11.3 ps (limit 41.65 ps); top passed in the first-pass layout | slice met, top see text | signoff-3, top-whole-1 |
+| SLVT share at each level | at most 32% | slice 4.4%, top 19.7% | met | `check-cells` on the ECO databases |
+| Hold buffers at each level | under 10% of cell area | slice 1.9%, top 5.08% (1,566 of its cells are test-mode delay cells) | met | `check-cells` on the ECO databases |
 | Slice outline | 1.2:1 at 46% utilization | 173.3 x 207.9 um (36,026 um2) | met | floorplan, plan |
 | Top outline, channels and edge strips | at most 12 um | 820.8 x 229.0 um; channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan` |
-| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.30%; top 2.08% on VDD (272 mW, fed at its 86 VDD bumps only) | slice met, top open | signoff-3, top-ir |
-| Static IR drop, shift | as above | slice 0.08% (15.6 mW); top 0.55% (73.3 mW) | met | slice-shift-ir, top-shift-ir |
-| Cells, estimates | 24,000 a slice, 14,000 at the top | 58,394 and 21,274 (ceilings 72,000 and 42,000) | above estimate | signoff-2, top-layout-1 |
+| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.30%; top 1.458% on VDD and 1.266% on VSS (272.5 mW, fed at its bumps only) | met | signoff-3, top-ir-3 |
+| Static IR drop, shift | as above | slice 0.08% (15.6 mW); top 0.55% (73.3 mW) on the first-pass grid, not measured on the wider straps | met | slice-shift-ir, top-shift-ir |
+| Cells, estimates | 24,000 a slice, 14,000 at the top | 58,394 and 21,274 (ceilings 72,000 and 42,000) | above estimate | signoff-2, top-whole-1 |
 | No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop` |
-| Scan shift and capture through every chain | simulation on the final netlists | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through, 8 captures a level | met | `check-scan-zvc_slice`, `check-scan-zvc_top` |
-| BIST on the final netlists | passes | slice passes in gate simulation (every run, three random starts and all ones); top: every run stops at a slice RTL assertion in its first cycle | slice met, top open | signoff-3, top-function-2 |
-| Mutants caught, each level | 26 of 30 and 14 of 20 in control | top 29 and 19, slice 30 and 18 | met | mutant runs, CI |
+| Scan shift and capture through every chain | simulation on the final netlists | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through, 8 captures a level | met | `check-scan-zvc_slice`, `check-scan-zvc_top` (top-pass-3) |
+| BIST on the final netlists | passes | every gate-simulation run passes at both levels, from three random starts and all ones | met | signoff-3, top-gatesim-3, top-gatesim-4 |
+| Mutants caught, each level | 26 of 30 and 14 of 20 in control | top 29 and 19, slice 30 and 18 | met | mutant runs, top-whole-1 |
 | Coverage, each level | 90% of lines and branches | 100% of lines and branches at both levels | met | coverage runs, CI |
 
 ## What is closed and what is open
 
 RTL freeze is declared at `37e0fbb` (`runs/rtl_freeze.rst`), with the outlines derived in
-the plan.
+the plan. The one RTL change since, in `957242c`, makes the two datapath assertions wait for a
+first reset; its reason is the top's gate simulation, which failed all 24 runs on them.
 
 Closed:
 
@@ -57,11 +61,14 @@ Closed:
 - Both levels through floorplan, scan, power grid, placement, clock tree, routing, a
   threshold-swap ECO and GDS, with hand-off views of each (`make handoff`: GDS, abstract
   LEF, Liberty at three corners, netlist, SPEF, the constraints of each mode and the scan
-  chain description).
+  chain description). The top has a stage that repairs hold in the test modes.
 - The slice's whole sign-off (run signoff-3, layout of `38068d8`): every check passed and its
-  figures are recorded in `runs/signoff.csv`. The verdict was SIGNOFF FAIL only because the
-  pending row for the record had not yet been removed, which the `record` check requires;
-  the row is gone now, but no whole run has shown SIGNOFF PASS yet.
+  figures are recorded in `runs/signoff.csv`. Its verdict read FAIL only because the pending
+  row for the record was still present. A fourth whole run (signoff-4) on the same layout,
+  with the RTL of `957242c`, is in progress.
+- The top's first whole sign-off (run top-whole-1, first-pass layout, recorded in
+  `runs/signoff.csv`): 24 checks passed, DRC, LVS, clocks, sdc and exceptions among them.
+  Its misses are answered in the second pass (`runs/top_second_pass.rst`).
 - Own checks, each seen to fail on a bad input: flat timing across the hierarchy,
   scan shift and capture through every chain of both levels' final netlists, the
   four-state reset check, SLVT and hold-cell shares, the top's floorplan rules, the
@@ -69,31 +76,25 @@ Closed:
 
 Open, with the misses listed in `signoff/pending`:
 
-- The top is **not signed off**. No whole sign-off of the top has run. Its checks ran in
-  groups on the layout of `38068d8`: placement, macros, grid, routing, structure,
-  crossings, size, equivalence, the RTL check, LVS, power and the shift-mode IR passed;
-  timing, IR in func (2.08% against 1.9%) and gate simulation failed. DRC and the timing
-  audits (clocks, sdc, constrained, exceptions) were stopped unfinished after two hours. `runs/top_first_pass.rst` has the figures.
-- Gate simulation at the top stops in every run at a slice RTL assertion in its first cycle,
-  since the slices' synchronized reset reaches them up to three edges late from a random
-  start. The assertion must wait for a first reset (an RTL change), so BIST on the top's
-  final netlist is not yet shown.
-- In shift and capture at the top, `rst_cfg_n` to `reg_ack` misses setup by 190 ps (SS)
-  through the reset synchronizer's bypass, and 25 of the top's own paths miss hold by up
-  to 23 ps at FF (into `u_reset_cfg.meta_q`, and chain links from the register port's
-  `clk_cfg` flops into the register file). The flow repairs hold in the functional mode
-  only; a hold ECO on the routed database is the planned fix. Flat timing shows the same
-  paths and passes the functional mode at SS and FF.
-- Sign-off's hold at the slice inputs in shift and capture at the top (up to -516 ps at
-  SS) is a `tool:` row: sign-off measures these ports from the ideal edge of a scan clock
-  that reaches only slices. Flat timing stands in for it and finds no miss there.
+- The top is **not signed off**, and its final layout (top-pass-3) has had no whole run:
+  its checks ran in groups: IR passes (1.458%), gate simulation passes, flat timing passes,
+  and sign-off's timing leaves the misses below; DRC, LVS and the timing audits of this layout
+  are in progress.
+- Top timing on the final layout: func setup at SS misses by 0.05 ps on one port path into
+  `u_slice0`, whose input also carries two hold buffers; in shift and capture at FF one link
+  from `clk_core` to `clk_cfg` flops misses hold by 0.5 ps. The routing stage's repair puts a
+  buffer ahead of the configuration clock mux's scan input after the test-mode hold stage has
+  run, which shifts that tree by about 28 ps in the test modes. Flat timing passes both.
+- Sign-off's hold at the slice inputs in shift and capture at the top (up to -512 ps at SS)
+  is a `tool:` row, tried again with `signoff` 1.6d in runs top-whole-1 and top-timing-3 with
+  the same result: sign-off measures these ports from the ideal edge of a scan clock that
+  reaches only slices. Flat timing stands in for it and finds no miss there.
 - Both levels are well above their cell estimates; see the first synthesis record.
 - Three mutants that the ports cannot show are listed with the reasoning.
-- Weaknesses seen and not closed: the top's floorplan check now allows a two-track gap
-  between banks, and that rule was not shown failing on a bad layout; the capture check of
-  the scan simulation compares the netlist with itself and finds no logic error; the
-  flow's setup figure reads a few ps better than sign-off's; the top's shift-mode hold is
-  repaired only where the functional mode sees the same paths.
+- Weaknesses seen and not closed: the top's floorplan check allows a two-track gap between
+  banks, and that rule was not shown failing on a bad layout; the capture check of the scan
+  simulation compares the netlist with itself and finds no logic error; the flow's setup
+  figure reads several ps better than sign-off's (+8.4 ps against -0.05 ps at the top).
 
 
 ## Building
@@ -103,7 +104,8 @@ keeps its database in `build/LEVEL/` and is redone when the content of its input
 
 - `make` builds both levels through placement and the slice's early views.
 - `make zvc_slice-gds`, `make zvc_top-gds` take a level through the clock tree, routing,
-  the final stage, the ECO stage and GDS. `make handoff` writes the hand-off views of both
+  the final stage, the ECO stage and GDS; the top also passes a stage that repairs hold in
+  the test modes between the clock tree and routing (`make zvc_top-scan-hold`). `make handoff` writes the hand-off views of both
   levels to `build/LEVEL/handoff/`.
 - `make ci` is the test command, which `.ci/run` calls: the slice's flow through
   placement, the floorplan check, equivalence of the placed slice, `signoff run` with
