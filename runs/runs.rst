@@ -229,3 +229,14 @@ wires; the others are sign-off's.
      -
      -
      - Second pass of the top: IR 1.458% (VDD), 1.266% (VSS), 272.5 mW
+   * - top-shift-ir-2
+     - top
+     - layout of top-pass-3
+     - sign-off, shift power and IR
+     -
+     -
+     -
+     -
+     -
+     -
+     - Second pass of the top: shift IR 0.359% (VDD), 0.325% (VSS), 73.6 mW

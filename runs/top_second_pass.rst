@@ -96,6 +96,8 @@ the same layout.
 - IR (run top-ir-3): VDD 1.458% (9.19 mV at a bank clock buffer in the table column), VSS
   1.266%, against 1.9%, at 272.5 mW and fed at the bumps only. On top-pass-2 (run top-ir-2,
   fewer SLVT cells) VDD read 1.458% and VSS 1.348%.
+- IR in shift (run top-shift-ir-2, the shift workload at 4 ns): VDD 0.359%, VSS 0.325%, at
+  73.6 mW.
 - Gate simulation (BIST and the other runs, run top-gatesim-4): 24 of 24 on the synthesized and
   final netlists.
 - Timing (run top-timing-3; the same in top-timing-5 after the constraint change):

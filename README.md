@@ -39,7 +39,7 @@ testbench at `6d899b1`.
 | Slice outline | 1.2:1 at 46% utilization | 173.3 x 207.9 um (36,026 um2) | met | floorplan, plan |
 | Top outline, channels and edge strips | at most 12 um | 820.8 x 229.0 um; channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan` |
 | Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.30%; top 1.458% on VDD and 1.266% on VSS (272.5 mW, fed at its bumps only) | met | signoff-3, top-ir-3 |
-| Static IR drop, shift | as above | slice 0.08% (15.6 mW); top 0.55% (73.3 mW) on the first-pass grid, not measured on the wider straps | met | slice-shift-ir, top-shift-ir |
+| Static IR drop, shift | as above | slice 0.08% (15.6 mW); top 0.36% on VDD (73.6 mW) | met | slice-shift-ir, top-shift-ir-2 |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,394 and 21,274 (ceilings 72,000 and 42,000) | above estimate | signoff-2, top-whole-1 |
 | No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop` |
 | Scan shift and capture through every chain | simulation on the final netlists | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through, 8 captures a level | met | `check-scan-zvc_slice`, `check-scan-zvc_top` (top-pass-3) |
