@@ -240,3 +240,14 @@ wires; the others are sign-off's.
      -
      -
      - Second pass of the top: shift IR 0.359% (VDD), 0.325% (VSS), 73.6 mW
+   * - signoff-4
+     - slice
+     - layout of ``38068d8``, RTL ``957242c``
+     - whole sign-off (recorded)
+     - +33.9
+     - 0
+     - +10.5 ps
+     - 0
+     - 0
+     - 36,026 die
+     - Fourth whole sign-off of the slice: SIGNOFF PASS

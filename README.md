@@ -18,7 +18,7 @@ south. The routed slice is in `runs/final_slice.png`.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded under `runs/`. The slice's
-layout was built by the flow of `38068d8`; the top's final layout by the flow of `c5ab4d2`
+layout was built by the flow of `38068d8` and is rebuilt unchanged by the current flow; the top's final layout by the flow of `c5ab4d2`
 (rebuilt byte for byte at `e531cc7`, run top-pass-3). The RTL is the frozen `37e0fbb` with
 the datapath assertions of `957242c`, which synthesis drops. Bench figures are from the
 testbench at `6d899b1`.
@@ -28,7 +28,7 @@ testbench at `6d899b1`.
 | Compaction lanes | 16 to 32 | 16 | met | first synthesis |
 | Line rate, lowest of 8 streams | at least 99.5% of LANES/64 lines a cycle | 250.0 lines per kcycle (100%) | met | bench `workload`, signoff-3, top-whole-1 |
 | Load latency, first R beat to first half-line | at most 11 cycles | 11 | met | bench `latency`, signoff-3, top-whole-1 |
-| Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +33.9 ps; top -0.05 ps on one port path into `u_slice0` (its input carries two hold buffers) | slice met, top open | signoff-3, top-timing-3 |
+| Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +33.9 ps; top -0.05 ps on one port path into `u_slice0` (its input carries two hold buffers) | slice met, top open | signoff-4, top-timing-3 |
 | Setup, shift and capture | no negative slack | slice met; top met (`rst_cfg_n` to `reg_ack`, -190 ps in the first pass, now meets) | met | signoff-3, top-timing-3 |
 | Hold, shift and capture | no negative slack | slice +10.5 ps; top: one own path -0.5 ps at FF; slice inputs -512 ps (SS) and -266 ps (FF) measured from the ideal edge (`tool:` row) | slice met, top open | signoff-3, top-timing-3 |
 | `clk_core` skew across the hierarchy | at most 100 ps | 36.1 ps at SS, 21.3 ps at FF, over 67,559 clock pins | met | `check-flat-timing`, top-pass-3 |
@@ -62,10 +62,9 @@ Closed:
   threshold-swap ECO and GDS, with hand-off views of each (`make handoff`: GDS, abstract
   LEF, Liberty at three corners, netlist, SPEF, the constraints of each mode and the scan
   chain description). The top has a stage that repairs hold in the test modes.
-- The slice's whole sign-off (run signoff-3, layout of `38068d8`): every check passed and its
-  figures are recorded in `runs/signoff.csv`. Its verdict read FAIL only because the pending
-  row for the record was still present. A fourth whole run (signoff-4) on the same layout,
-  with the RTL of `957242c`, is in progress.
+- **The slice is signed off**: its fourth whole sign-off (run signoff-4, layout of `38068d8`,
+  which the current flow rebuilds unchanged, RTL of `957242c`) reads SIGNOFF PASS, 27 checks
+  passed, and its figures are recorded in `runs/signoff.csv`.
 - The top's first whole sign-off (run top-whole-1, first-pass layout, recorded in
   `runs/signoff.csv`): 24 checks passed, DRC, LVS, clocks, sdc and exceptions among them.
   Its misses are answered in the second pass (`runs/top_second_pass.rst`).
