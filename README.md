@@ -18,10 +18,10 @@ south. The routed slice is in `runs/final_slice.png`.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded under `runs/`. The slice's
-layout was built by the flow of `38068d8` and is rebuilt unchanged by the current flow; the top's final layout by the flow of `c5ab4d2`
-(rebuilt byte for byte at `e531cc7`, run top-pass-3). The RTL is the frozen `37e0fbb` with
-the datapath assertions of `957242c`, which synthesis drops. Bench figures are from the
-testbench at `6d899b1`.
+layout was built by the flow of `38068d8`, and the current flow rebuilds it unchanged. The
+top's final layout was built by the flow of `c5ab4d2` (run top-pass-3) and rebuilt byte for
+byte at `e531cc7`. The RTL is the frozen `37e0fbb` with the datapath assertions of
+`957242c`, which synthesis drops. Bench figures are from the testbench at `6d899b1`.
 
 | Target | Requirement | Measured | Status | Run |
 |---|---|---|---|---|
