@@ -251,3 +251,14 @@ wires; the others are sign-off's.
      - 0
      - 36,026 die
      - Fourth whole sign-off of the slice: SIGNOFF PASS
+   * - top-layout-3, top-layout-5
+     - top
+     - layout of top-pass-3
+     - sign-off, layout checks
+     -
+     -
+     -
+     - 0
+     - 0
+     - 187,930 die
+     - Second pass of the top: DRC, LVS, routing, grid, macros pass

@@ -93,6 +93,9 @@ The checks ran in groups with ``signoff run --only``; no whole run has been made
 layout. The top was rebuilt at ``e531cc7`` after the constraint change below, byte for byte
 the same layout.
 
+- Layout (run top-layout-5, with top-layout-3 on the identical database of top-pass-3): DRC
+  (382 windows) and LVS pass; structure, placement, equivalence, grid, macros and routing
+  pass.
 - IR (run top-ir-3): VDD 1.458% (9.19 mV at a bank clock buffer in the table column), VSS
   1.266%, against 1.9%, at 272.5 mW and fed at the bumps only. On top-pass-2 (run top-ir-2,
   fewer SLVT cells) VDD read 1.458% and VSS 1.348%.
