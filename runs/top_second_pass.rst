@@ -127,7 +127,10 @@ the same layout.
 - In run top-whole-1 the check ``constrained`` failed two false paths that left crossings
   without a bound: from ``scan_in`` into a ``clk_cfg`` flop in func, and between the levels'
   scan clocks in shift. The first now falls under the bound between ``clk_core`` and
-  ``clk_cfg``, and the second is bounded by one scan period (``e531cc7``).
+  ``clk_cfg``, and the second is bounded by one scan period (``e531cc7``). The early
+  sign-off of the synthesized top with these constraints (``--early``, run top-early-2)
+  passes constrained (26 of 26), exceptions and sdc; the audits of the routed layout were
+  still running when this was written.
 
 Sign-off's hold at the slice inputs in the test modes is the ``tool:`` row
 ``slice_input_hold``, tried again with ``signoff`` 1.6d in top-whole-1 and top-timing-3.
