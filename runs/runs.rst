@@ -262,3 +262,14 @@ wires; the others are sign-off's.
      - 0
      - 187,930 die
      - Second pass of the top: DRC, LVS, routing, grid, macros pass
+   * - top-timing-5
+     - top
+     - layout of top-pass-3, constraints of ``e531cc7``
+     - sign-off, timing and audits
+     - -0.05
+     - -0.00005
+     - test modes: -0.5 ps (one own path, FF), -512 ps (slice inputs, SS)
+     -
+     -
+     -
+     - Second pass of the top: audits ended in a time-out

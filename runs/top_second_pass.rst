@@ -129,8 +129,10 @@ the same layout.
   scan clocks in shift. The first now falls under the bound between ``clk_core`` and
   ``clk_cfg``, and the second is bounded by one scan period (``e531cc7``). The early
   sign-off of the synthesized top with these constraints (``--early``, run top-early-2)
-  passes constrained (26 of 26), exceptions and sdc; the audits of the routed layout were
-  still running when this was written.
+  passes constrained (26 of 26), exceptions and sdc. On the routed layout the audits (run
+  top-timing-5) ended in an error: the one in func at SS had not finished after 120 minutes
+  beside other runs, so clocks, sdc, constrained and exceptions are not shown there. The
+  top's settings now give the audits a patience of 3.
 
 Sign-off's hold at the slice inputs in the test modes is the ``tool:`` row
 ``slice_input_hold``, tried again with ``signoff`` 1.6d in top-whole-1 and top-timing-3.

@@ -1,6 +1,9 @@
 include = ["signoff/zvc_top.limits.toml", "signoff/zvc_top_bumps.toml"]
 design = "design.json"
-patience = 2
+# The top's timing audit in func at SS took about two hours in run top-whole-1 and did not finish
+# within the 120 minutes that a patience of 2 allows when other runs shared the machine (run
+# top-timing-5).
+patience = 3
 
 # The chip's test clock controller makes all five scan clocks from one source with fixed phases.
 related_clocks = [["scan_clk_top", "scan_clk_s0", "scan_clk_s1", "scan_clk_s2", "scan_clk_s3"]]

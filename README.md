@@ -78,9 +78,12 @@ Open, with the misses listed in `signoff/pending`:
 - The top is **not signed off**, and its final layout (top-pass-3) has had no whole run:
   its checks ran in groups: DRC, LVS, routing, grid, macros, equivalence, IR in func
   (1.458%) and shift (0.359%), gate simulation and flat timing pass, and sign-off's timing
-  leaves the misses below. Its timing audits (clocks, sdc, constrained, exceptions) were
-  still running when this was written; top-whole-1 passed them on the first-pass layout but
-  for the two crossings bounded since.
+  leaves the misses below. Its timing audits (clocks, sdc, constrained, exceptions) ended in
+  an error in run top-timing-5: the audit in func at SS had not finished after 120 minutes
+  beside other runs (it took about two hours in top-whole-1), so they are not shown on this
+  layout; the settings now allow it more time. On the first-pass layout top-whole-1 passed
+  them but for the two crossings bounded since, and the early sign-off of the synthesized
+  top passes constrained, exceptions and sdc with the new bounds.
 - Top timing on the final layout: func setup at SS misses by 0.05 ps on one port path into
   `u_slice0`, whose input also carries two hold buffers; in shift and capture at FF one link
   from `clk_core` to `clk_cfg` flops misses hold by 0.5 ps. The routing stage's repair puts a
