@@ -137,6 +137,7 @@ $(zvc_top_DIR)/zvc_top_final.png: $(zvc_top_DIR)/final.def $(zvc_slice_DIR)/hand
 
 # LATER STAGES
 include flow/late.mk
+include flow/handoff.mk
 
 # OWN TARGET CHECKS
 include flow/checks.mk

@@ -1,0 +1,2 @@
+set mode capture
+source flow/zvc_slice/handoff_test_lib.tcl

@@ -1,0 +1,2 @@
+set mode capture
+source flow/zvc_top/handoff_test_lib.tcl

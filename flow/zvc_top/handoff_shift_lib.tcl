@@ -1,0 +1,2 @@
+set mode shift
+source flow/zvc_top/handoff_test_lib.tcl

@@ -1,0 +1,11 @@
+module zvc_case (a, y);
+  input a;
+  output y;
+  wire n1;
+  wire dangling;
+
+  INVx1_ASAP7_75t_R u_first (.A(a), .Y(n1));
+  INVx1_ASAP7_75t_R u_second (.A(n1), .Y(y));
+  INVx1_ASAP7_75t_R u_spare (.A(a));
+  INVx1_ASAP7_75t_R u_dangling (.A(a), .Y(dangling));
+endmodule
