@@ -106,6 +106,7 @@ check-handoff:
 
 # BAD INPUTS
 # Each case must fail its check with the reason given after it, and the matching good input must pass.
+# The IR case is a small sign-off run whose VDD report gives another worst drop than its voltages.
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_CASE_LIB := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 
@@ -132,4 +133,35 @@ check-handoff-cases:
 	run missing_net spef --top zvc_case --netlist $(HANDOFF_CASES)/zvc_case.v --spef $(HANDOFF_CASES)/missing_net.spef \
 	  --lib $(HANDOFF_CASE_LIB) --work $(HANDOFF_CHECK_DIR)/cases/missing_net; \
 	expect missing_net 'nets not annotated 1 '; \
+	log=$(HANDOFF_CHECK_DIR)/cases/ir_report_mismatch.log; \
+	if $(IR_MAP_PYTHON) scripts/ir_map.py --run-dir $(HANDOFF_CASES)/ir_report_mismatch --run-name case --level zvc_slice \
+	  --mode func --output $(HANDOFF_CHECK_DIR)/cases/ir_report_mismatch.png > $$log 2>&1; then \
+	  echo "not caught ir_report_mismatch: drawn"; status=1; \
+	elif grep -q '^ir map: VDD: worst drop .* in the report' $$log; then echo "caught ir_report_mismatch: $$(tail -1 $$log)"; \
+	else echo "not caught ir_report_mismatch: $$(tail -1 $$log)"; status=1; fi; \
 	exit $$status
+
+# IR MAPS
+# Pictures of the static drop that sign-off's IR step wrote, one for each level and mode, with the
+# run's name in the title. They are committed beside the run records.
+IR_RUNS_DIR ?= build/signoff
+IR_RUN_zvc_slice_func ?= zvc_slice_run4
+IR_RUN_zvc_slice_shift ?= zvc_slice_shift_ir
+IR_RUN_zvc_top_func ?= top_ir3
+IR_RUN_zvc_top_shift ?= top_shift_ir2
+# The system's Python is the one that Debian's python3-matplotlib serves.
+IR_MAP_PYTHON ?= /usr/bin/python3
+IR_MAP_DIR ?= runs
+
+# $(call ir_map,LEVEL,MODE,PICTURE)
+ir_map = $(IR_MAP_PYTHON) scripts/ir_map.py --run-dir $(IR_RUNS_DIR)/$(IR_RUN_$(1)_$(2)) --run-name $(IR_RUN_$(1)_$(2)) \
+  --level $(1) --mode $(2) $(if $(filter zvc_top,$(1)),--bumps signoff/zvc_top_bumps.toml \
+  --block-lef $(zvc_slice_HANDOFF)/zvc_slice.lef) --output $(IR_MAP_DIR)/$(3)
+
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(IR_MAP_DIR)
+	$(call ir_map,zvc_slice,func,ir_slice_func.png)
+	$(call ir_map,zvc_slice,shift,ir_slice_shift.png)
+	$(call ir_map,zvc_top,func,ir_top_func.png)
+	$(call ir_map,zvc_top,shift,ir_top_shift.png)
