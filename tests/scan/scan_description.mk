@@ -42,7 +42,9 @@ check-scan-description: scripts/scan_description.py tests/scan/zvc_scan_descript
 # BAD INPUTS
 # Each hand-written chain file in tests/cases/scan/ must stop the generator with its own message. The
 # chain file with two flops swapped, made from the top's by the shift check's case, must fail the
-# check against the layout with a mismatch, not with a crash.
+# check against the layout with a mismatch, not with a crash. The constraints in
+# tests/cases/handoff/scan_mode_capture/ let scan_mode fall to 0 in capture, which the generator
+# must refuse.
 SCAN_DESCRIPTION_CASES := $(wildcard tests/cases/scan/description_*.txt)
 
 .PHONY: check-scan-description-cases
@@ -62,3 +64,10 @@ check-scan-description-cases: scripts/scan_description.py
 	  echo "swapped_flops: passed, not caught"; exit 1; fi
 	@grep -q '^SCAN DESCRIPTION FAIL' $(SCAN_DESCRIPTION_DIR)/swapped_flops/zvc_top/check.log \
 	  || { echo "swapped_flops: no SCAN DESCRIPTION FAIL line"; exit 1; }
+	@if python3 scripts/scan_description.py zvc_top --chains $(zvc_top_DIR)/scan_chains.txt \
+	  --slice-chains $(zvc_slice_DIR)/scan_chains.txt --constraints tests/cases/handoff/scan_mode_capture \
+	  --output-dir $(SCAN_DESCRIPTION_DIR)/cases > $(SCAN_DESCRIPTION_DIR)/case.log 2>&1; then \
+	  echo "scan_mode_capture: passed, not caught"; exit 1; fi; \
+	  grep -q '^scan description: .*scan_mode is held at 0' $(SCAN_DESCRIPTION_DIR)/case.log \
+	  || { echo "scan_mode_capture: stopped without its message"; exit 1; }; \
+	  echo "scan_mode_capture: $$(tail -1 $(SCAN_DESCRIPTION_DIR)/case.log)"

@@ -1,0 +1,7 @@
+create_clock -name scan_clk_top -period 4000 [get_ports scan_clk_top]
+create_clock -name scan_clk_s0 -period 4000 [get_ports scan_clk_s0]
+create_clock -name scan_clk_s1 -period 4000 [get_ports scan_clk_s1]
+create_clock -name scan_clk_s2 -period 4000 [get_ports scan_clk_s2]
+create_clock -name scan_clk_s3 -period 4000 [get_ports scan_clk_s3]
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,8 @@
+create_clock -name scan_clk_top -period 4000 -waveform {0 2000} [get_ports scan_clk_top]
+create_clock -name scan_clk_s0 -period 4000 -waveform {800 2800} [get_ports scan_clk_s0]
+create_clock -name scan_clk_s1 -period 4000 -waveform {1600 3600} [get_ports scan_clk_s1]
+create_clock -name scan_clk_s2 -period 4000 -waveform {2400 4400} [get_ports scan_clk_s2]
+create_clock -name scan_clk_s3 -period 4000 -waveform {3200 5200} [get_ports scan_clk_s3]
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports rst_core_n]
