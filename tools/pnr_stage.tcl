@@ -36,4 +36,9 @@ switch $stage {
     check_run {placement power_grid routed route_violations antennas clocked limits}
   }
 }
+# Estimates that follow the extraction rules, for the stages that ask for them.
+proc estimate_by_extraction_rules {rules} {
+  set_extraction_rules_file $rules
+}
+
 source $::env(PNR_STAGE)
