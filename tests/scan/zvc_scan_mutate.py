@@ -7,7 +7,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from zvc_scan_chains import read_description  # noqa: E402
 
-ACTIONS = {"swap-flops", "cut-link", "tie-scan-enable", "swap-pass-through", "swap-slice-clocks"}
+# Each action takes two words: numbers, or for swap-gate a flop name and a cell function.
+NUMBERED = {"swap-flops", "cut-link", "tie-scan-enable", "swap-pass-through", "swap-slice-clocks"}
+NAMED = {"swap-gate"}
 
 
 def read_case(path):
@@ -17,9 +19,10 @@ def read_case(path):
             words = line.split("#", 1)[0].split()
             if not words:
                 continue
-            if words[0] not in ACTIONS or len(words) != 3 or not all(word.isdigit() for word in words[1:]):
+            numbered = words[0] in NUMBERED and all(word.isdigit() for word in words[1:])
+            if len(words) != 3 or not (numbered or words[0] in NAMED):
                 sys.exit(f"{path}:{number}: cannot read '{line.strip()}'")
-            actions.append((words[0], int(words[1]), int(words[2])))
+            actions.append((words[0], *(map(int, words[1:]) if numbered else words[1:])))
     if not actions:
         sys.exit(f"{path}: no action")
     return actions
@@ -43,7 +46,8 @@ def instance_span(lines, pattern, what):
 
 
 def flop_span(lines, name):
-    return instance_span(lines, r"^\s*SDFH\w+\s+" + re.escape("\\" + name + " "), f"scan flop {name}")
+    return instance_span(lines, r"^\s*SDFH\w+\s+(" + re.escape("\\" + name + " ") + "|" + re.escape(name) + r"\s)",
+                         f"scan flop {name}")
 
 
 def slice_span(lines, slice):
@@ -68,6 +72,24 @@ def tie_flop_pin(lines, chains, chain, position, pin, value):
     name = flop_name(chains, chain, position)
     set_pin(lines, flop_span(lines, name), pin, value)
     print(f"{name}: {pin} tied to {value}")
+
+
+def swap_gate(lines, flop, function):
+    # The gate that drives the flop's D pin takes another function of the same pins, drive and
+    # threshold voltage, such as AND2x2 to OR2x2.
+    net = pin_net(lines, flop_span(lines, flop), "D")[1].group(1).strip()
+    for index, line in enumerate(lines):
+        if re.search(r"\.Y\(" + re.escape(net) + r"\)", line):
+            start = index
+            while not re.match(r"^\s*\w+\s+\S", lines[start]) or lines[start].lstrip().startswith("."):
+                start -= 1
+            cell = re.match(r"^\s*([A-Z]+\d*)(x\w+_ASAP7_75t_\w+)\s", lines[start])
+            if not cell or re.match(r"(BUF|HB|INV)", cell.group(1)):
+                sys.exit(f"{flop}: the D pin is driven by '{lines[start].split('(')[0].strip()}', not a logic gate")
+            lines[start] = lines[start].replace(cell.group(1) + cell.group(2), function + cell.group(2), 1)
+            print(f"{flop}: the {cell.group(1)} gate that drives its D pin is now {function}{cell.group(2)}")
+            return
+    sys.exit(f"{flop}: no cell drives the D net {net}")
 
 
 def swap_pass_through(lines, slice, first, second):
@@ -137,6 +159,8 @@ def main():
             swap_pass_through(lines, first // 8 - 1, first % 8, second % 8)
         elif action == "swap-slice-clocks":
             swap_slice_clocks(lines, first, second)
+        elif action == "swap-gate":
+            swap_gate(lines, first, second)
 
     os.makedirs(args.output_dir, exist_ok=True)
     with open(os.path.join(args.output_dir, "netlist.v"), "w") as out:

@@ -1,61 +1,50 @@
 `timescale 1ns/1ps
 
+// The chain script writes the reference netlist into the run folder.
+`include "zvc_scan_reference.v"
+
 module zvc_scan_tb;
+
+  function automatic logic [255:0] random_word();
+    logic [255:0] word;
+
+    for (int part = 0; part < 8; part++) begin
+      word[32*part +: 32] = $urandom;
+    end
+    return word;
+  endfunction
 
   // CHAINS FROM THE DESCRIPTION
   `include "zvc_scan_chains.svh"
 
-  // SCAN PINS
-  logic              clk = 1'b0;
-  logic              scan_en = 1'b0;
-  logic [CHAINS-1:0] scan_in = '0;
-  wire  [CHAINS-1:0] scan_out;
+  // PINS
+  logic                   clk = 1'b0;
+  logic                   scan_en = 1'b0;
+  logic [CHAINS-1:0]      scan_in = '0;
+  wire  [CHAINS-1:0]      scan_out;
+  logic [INPUT_WIDTH-1:0] functional_in = '0;
 
   zvc_slice dut (
-    .clk              (clk),
-    .rst_n            (1'b1),
-    .npu_st_valid     (1'b0),
-    .npu_st_line      ('0),
-    .npu_st_data      ('0),
-    .npu_st_last      (1'b0),
-    .npu_ldreq_valid  (1'b0),
-    .npu_ldreq_line   ('0),
-    .npu_ld_ready     (1'b0),
-    .axi_awready      (1'b0),
-    .axi_wready       (1'b0),
-    .axi_bvalid       (1'b0),
-    .axi_bid          ('0),
-    .axi_bresp        ('0),
-    .axi_arready      (1'b0),
-    .axi_rvalid       (1'b0),
-    .axi_rid          ('0),
-    .axi_rdata        ('0),
-    .axi_rresp        ('0),
-    .axi_rlast        (1'b0),
-    .tbl_lk_ready     (1'b0),
-    .tbl_lk_rsp_valid (1'b0),
-    .tbl_lk_rsp_tag   ('0),
-    .tbl_lk_rsp_code  ('0),
-    .tbl_up_ready     (1'b0),
-    .tbl_up_ack       (1'b0),
-    .tbl_up_ack_tag   ('0),
-    .cfg_enable       (1'b0),
-    .cfg_base         ('0),
-    .bist_run         (1'b0),
-    .bist_we          (1'b0),
-    .bist_re          (1'b0),
-    .bist_addr        ('0),
-    .bist_data        (1'b0),
-    .bist_clear       (1'b0),
-    .scan_en          (scan_en),
-    .scan_in          (scan_in),
-    .scan_out         (scan_out)
+    `include "zvc_scan_ports.svh"
   );
 
+  // The synthesized netlist has no scan logic. Its flops are replaced by the held_state and held_d
+  // buses, and its macros' outputs by held_rd. Before each capture held_state takes the state
+  // loaded into the chains, so held_d gives the responses that capture must show.
+  zvc_slice_reference reference (
+    `include "zvc_scan_reference_ports.svh"
+  );
+
+  // A flop that takes its scan input in capture still passes when that bit equals its D pin, so
+  // the slice is captured in several rounds (+rounds=N).
+  int   rounds = 8;
   int   errors = 0;
   int   shifted = 0;
+  int   changed = 0;
+  int   unknown = 0;
   logic history [CHAINS][$];
-  logic captured [CHAINS][MAX_LENGTH];
+  logic loaded [CHAINS][MAX_LENGTH];
+  logic expected [CHAINS][MAX_LENGTH];
 
   function automatic void mismatch(string what);
     errors++;
@@ -72,9 +61,16 @@ module zvc_scan_tb;
     #1.2;
   endtask
 
+  // scan_en and the functional inputs change only in the middle of a period without edges.
   task automatic dead_period(logic enable);
+    #2.0;
     scan_en = enable;
-    #4.0;
+    if (!enable) begin
+      for (int part = 0; part < INPUT_WIDTH; part += 32) begin
+        functional_in[part +: 32] = $urandom;
+      end
+    end
+    #2.0;
   endtask
 
   // FLOP CONTENTS
@@ -83,11 +79,11 @@ module zvc_scan_tb;
   task automatic check_flops(string phase, int depth);
     for (int c = 0; c < CHAINS; c++) begin
       for (int i = 0; i < CHAIN_LENGTH[c] && i < depth; i++) begin
-        logic expected;
+        logic want;
 
-        expected = history[c][shifted - 1 - i] ^ logic'((i + 1) % 2);
-        if (chain_qn[c][i] !== expected) begin
-          mismatch($sformatf("%s, edge %0d: chain %0d flop %0d holds %b, expected %b", phase, shifted, c, i, chain_qn[c][i], expected));
+        want = history[c][shifted - 1 - i] ^ logic'((i + 1) % 2);
+        if (chain_qn[c][i] !== want) begin
+          mismatch($sformatf("%s, edge %0d: chain %0d flop %0d holds %b, expected %b", phase, shifted, c, i, chain_qn[c][i], want));
         end
       end
     end
@@ -95,24 +91,24 @@ module zvc_scan_tb;
 
   // SHIFT
   // Before each edge, scan_out is compared with the bit that entered its chain one chain length
-  // earlier, or, when from_capture is set, with the captured state of the flop at the chain end.
+  // earlier, or, after a capture, with the expected captured state of the flop at the chain end.
   // Every flop is also compared after each of the last 16 edges, because a single comparison
   // misses two swapped flops that happen to hold equal bits.
-  task automatic shift(int cycles, bit from_capture);
+  task automatic shift(int cycles, bit after_capture);
     for (int k = 0; k < cycles; k++) begin
       for (int c = 0; c < CHAINS; c++) begin
         int   length;
-        logic expected;
+        logic want;
 
         length = CHAIN_LENGTH[c];
-        expected = 1'bz;
-        if (from_capture && k < length) begin
-          expected = captured[c][length - 1 - k] ^ logic'(k % 2);
-        end else if (!from_capture && k >= length) begin
-          expected = history[c][shifted - length] ^ logic'(length % 2);
+        want = 1'bz;
+        if (after_capture && k < length) begin
+          want = expected[c][length - 1 - k] ^ logic'(k % 2);
+        end else if (k >= length) begin
+          want = history[c][shifted - length] ^ logic'(length % 2);
         end
-        if (expected !== 1'bz && scan_out[c] !== expected) begin
-          mismatch($sformatf("chain %0d shift %0d: scan_out %b, expected %b", c, k, scan_out[c], expected));
+        if (want !== 1'bz && scan_out[c] !== want) begin
+          mismatch($sformatf("chain %0d shift %0d: scan_out %b, expected %b", c, k, scan_out[c], want));
         end
       end
 
@@ -127,59 +123,80 @@ module zvc_scan_tb;
       shifted++;
 
       if (k >= cycles - 16) begin
-        check_flops(from_capture ? "shift out" : "shift in", k + 1);
+        check_flops(after_capture ? "shift out" : "shift in", k + 1);
       end
     end
+  endtask
+
+  // CAPTURE
+  // The reference takes the loaded state at the start of the period and is read 0.4 ns later. A
+  // flop must then hold the inverse of the reference's D pin.
+  task automatic capture();
+    int moved;
+
+    load_reference();
+    #0.4;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int i = 0; i < CHAIN_LENGTH[c]; i++) begin
+        loaded[c][i] = chain_qn[c][i];
+        expected[c][i] = ~reference_d[c][i];
+        if ($isunknown(reference_d[c][i])) begin
+          unknown++;
+        end
+      end
+    end
+    #0.4 clk = 1'b1;
+
+    #1.0;
+    moved = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      for (int i = 0; i < CHAIN_LENGTH[c]; i++) begin
+        if (chain_qn[c][i] !== expected[c][i]) begin
+          mismatch($sformatf("capture: chain %0d flop %0d holds %b, the reference gives %b (loaded %b)",
+                             c, i, chain_qn[c][i], expected[c][i], loaded[c][i]));
+        end
+        if (chain_qn[c][i] !== loaded[c][i]) begin
+          moved++;
+        end
+      end
+    end
+    changed += moved;
+    if (moved == 0) begin
+      mismatch("capture changed no flop");
+    end
+    #1.0 clk = 1'b0;
+    #1.2;
   endtask
 
   // TEST
   initial begin
     int flops;
-    int unknown;
-    int changed;
 
     flops = 0;
     for (int c = 0; c < CHAINS; c++) begin
       flops += CHAIN_LENGTH[c];
     end
+    void'($value$plusargs("rounds=%d", rounds));
+    fill_macros();
 
     dead_period(1'b1);
     shift(2 * MAX_LENGTH, 1'b0);
 
-    dead_period(1'b0);
-    pulse_period();
-    dead_period(1'b1);
-
-    // Fail a chain in which every flop took its neighbour's bit, because a shift in the capture
-    // pulse would pass the shift-out below.
-    unknown = 0;
-    changed = 0;
-    for (int c = 0; c < CHAINS; c++) begin
-      int captures;
-
-      captures = 0;
-      for (int i = 0; i < MAX_LENGTH; i++) begin
-        captured[c][i] = chain_qn[c][i];
-        if (i < CHAIN_LENGTH[c]) begin
-          if ($isunknown(chain_qn[c][i])) begin
-            unknown++;
-          end
-          if (i > 0 && chain_qn[c][i] !== ~history[c][shifted - i] ^ logic'(i % 2)) begin
-            captures++;
-          end
-        end
-      end
-      changed += captures;
-      if (captures == 0) begin
-        mismatch($sformatf("chain %0d shifted in the capture pulse", c));
-      end
+    for (int round = 0; round < rounds; round++) begin
+      dead_period(1'b0);
+      capture();
+      dead_period(1'b1);
+      shift(MAX_LENGTH, 1'b1);
     end
 
-    shift(MAX_LENGTH, 1'b1);
-
+    // An unknown response is no comparison, so it fails the check.
+    if (unknown > 0) begin
+      mismatch($sformatf("the reference left %0d D pins unknown", unknown));
+    end
+    $display("capture: %0d flops changed in %0d rounds, %0d reference D pins unknown", changed, rounds, unknown);
     if (errors == 0) begin
-      $display("SCAN PASS: %0d chains, %0d flops, %0d flops captured other than a shift, %0d unknown",
-               CHAINS, flops, changed, unknown);
+      $display("SCAN PASS: %0d chains, %0d flops, %0d macros filled, %0d captures against the synthesized netlist",
+               CHAINS, flops, MACROS, rounds);
     end else begin
       $display("SCAN FAIL: %0d mismatches in %0d chains of %0d flops", errors, CHAINS, flops);
     end

@@ -1,5 +1,8 @@
 `timescale 1ns/1ps
 
+// The chain script writes the reference netlist into the run folder.
+`include "zvc_scan_reference.v"
+
 module zvc_scan_top_tb;
 
   function automatic logic [255:0] random_word();
@@ -25,13 +28,21 @@ module zvc_scan_top_tb;
     `include "zvc_scan_top_ports.svh"
   );
 
+  // The synthesized netlist has no scan logic. Its flops are replaced by the held_state and held_d
+  // buses, and its macros' outputs by held_rd. Before each capture held_state takes the state
+  // loaded into the chains, so held_d gives the responses that capture must show. Stand-in slices
+  // are the same model on both sides.
+  zvc_top_reference reference (
+    `include "zvc_scan_top_reference_ports.svh"
+  );
+
   // A flop that takes its scan input in capture still passes when that bit equals its D pin, so
   // every level is captured in several rounds (+rounds=N).
   int   rounds = 8;
   int   errors = 0;
   logic history [CHAINS][$];
   logic loaded [CHAINS][MAX_LENGTH];
-  logic sampled_d [CHAINS][MAX_LENGTH];
+  logic sampled_d [CHAINS][MAX_LENGTH];   // from the reference
   logic expected [CHAINS][MAX_LENGTH];
   int   changed [LEVELS];
   int   unknown [LEVELS];
@@ -137,19 +148,20 @@ module zvc_scan_top_tb;
   endtask
 
   // CAPTURE
-  // One level's clock pulses alone, at the top's slot. The expected state is read off the same
-  // netlist with scan_en low just before the edge. A flop of the pulsed level must take the
-  // inverse of its D pin, and every other flop must keep its loaded bit.
+  // One level's clock pulses alone, at the top's slot. The reference takes the loaded state at the
+  // start of the slot and is read 0.4 ns later. A flop of the pulsed level must take the inverse of
+  // the reference's D pin, and every other flop must keep its loaded bit.
   task automatic capture(int level);
     int moved;
 
+    load_reference();
     #0.4;
     for (int c = 0; c < CHAINS; c++) begin
       for (int i = 0; i < CHAIN_LENGTH[c]; i++) begin
         loaded[c][i] = chain_qn[c][i];
-        sampled_d[c][i] = chain_d[c][i];
-        expected[c][i] = CHAIN_LEVEL[c] == level ? ~chain_d[c][i] : chain_qn[c][i];
-        if (CHAIN_LEVEL[c] == level && $isunknown(chain_d[c][i])) begin
+        sampled_d[c][i] = reference_d[c][i];
+        expected[c][i] = CHAIN_LEVEL[c] == level ? ~reference_d[c][i] : chain_qn[c][i];
+        if (CHAIN_LEVEL[c] == level && $isunknown(reference_d[c][i])) begin
           unknown[level]++;
         end
       end
@@ -161,7 +173,7 @@ module zvc_scan_top_tb;
     for (int c = 0; c < CHAINS; c++) begin
       for (int i = 0; i < CHAIN_LENGTH[c]; i++) begin
         if (chain_qn[c][i] !== expected[c][i]) begin
-          mismatch($sformatf("capture of %s: chain %0d (%s) flop %0d holds %b, expected %b (loaded %b, D %b)",
+          mismatch($sformatf("capture of %s: chain %0d (%s) flop %0d holds %b, expected %b (loaded %b, reference D %b)",
                              LEVEL_CLOCK[level], c, LEVEL_CLOCK[CHAIN_LEVEL[c]], i, chain_qn[c][i], expected[c][i],
                              loaded[c][i], sampled_d[c][i]));
         end
@@ -200,11 +212,15 @@ module zvc_scan_top_tb;
       end
     end
 
+    // An unknown response is no comparison, so it fails the check.
     for (int level = 0; level < LEVELS; level++) begin
-      $display("capture of %s: %0d flops changed, %0d D pins unknown", LEVEL_CLOCK[level], changed[level], unknown[level]);
+      $display("capture of %s: %0d flops changed, %0d reference D pins unknown", LEVEL_CLOCK[level], changed[level], unknown[level]);
+      if (unknown[level] > 0) begin
+        mismatch($sformatf("capture of %s: the reference left %0d D pins unknown", LEVEL_CLOCK[level], unknown[level]));
+      end
     end
     if (errors == 0) begin
-      $display("SCAN PASS: %0d chains, %0d flops, slices as %s, %0d macros filled, %0d captures of each of %0d levels",
+      $display("SCAN PASS: %0d chains, %0d flops, slices as %s, %0d macros filled, %0d captures of each of %0d levels against the synthesized netlist",
                CHAINS, flops, SLICE_MODEL, MACROS, rounds, LEVELS);
     end else begin
       $display("SCAN FAIL: %0d mismatches in %0d chains of %0d flops", errors, CHAINS, flops);
