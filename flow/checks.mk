@@ -18,6 +18,22 @@ check-cells-zvc_top: $(zvc_top_CHECK_DB)
 check-top-floorplan: $(TOP_FLOORPLAN_DB)
 	CHECK_DB=$< $(call pnr_script,zvc_top,scripts/check_top_floorplan.tcl)
 
+# A copy of the database with one bank raised out of its stack must fail the gap rule, and no
+# other rule, or the case does not count as caught.
+TOP_FLOORPLAN_CASE_DIR ?= build/floorplan_cases
+
+.PHONY: check-top-floorplan-cases
+check-top-floorplan-cases: $(TOP_FLOORPLAN_DB) tests/cases/floorplan/raised_bank.tcl scripts/check_top_floorplan.tcl
+	mkdir -p $(TOP_FLOORPLAN_CASE_DIR)
+	CASE_SOURCE_DB=$< CASE_DB=$(TOP_FLOORPLAN_CASE_DIR)/raised_bank.odb \
+	  $(call pnr_script,zvc_top,tests/cases/floorplan/raised_bank.tcl) > $(TOP_FLOORPLAN_CASE_DIR)/raised_bank_edit.log 2>&1 \
+	  || { tail -5 $(TOP_FLOORPLAN_CASE_DIR)/raised_bank_edit.log; false; }
+	@if $(MAKE) --no-print-directory check-top-floorplan TOP_FLOORPLAN_DB=$(TOP_FLOORPLAN_CASE_DIR)/raised_bank.odb \
+	  > $(TOP_FLOORPLAN_CASE_DIR)/raised_bank.log 2>&1; then echo "raised_bank: passed, not caught"; exit 1; fi
+	@grep -q '^1 checks failed' $(TOP_FLOORPLAN_CASE_DIR)/raised_bank.log \
+	  && grep '^FAIL west stack of 4 banks .* gaps at most' $(TOP_FLOORPLAN_CASE_DIR)/raised_bank.log \
+	  || { grep -E '^(FAIL|Error)|checks failed' $(TOP_FLOORPLAN_CASE_DIR)/raised_bank.log; echo "raised_bank: not the gap failure alone"; exit 1; }
+
 # BUMP SOURCES
 # The top's sign-off reads its bump feed points from a committed file, which must match the bump
 # table of the power grid stage.
