@@ -7,8 +7,8 @@ export PNR_THREADS PNR_SEED
 include tools/tools.mk
 include tools/pnr.mk
 include tools/sims.mk
--include tools/scan.mk
--include model/model.mk
+include tools/scan.mk
+include model/model.mk
 
 zvc_slice_DIR ?= build/zvc_slice
 zvc_top_DIR ?= build/zvc_top
@@ -141,4 +141,4 @@ include flow/handoff.mk
 
 # OWN TARGET CHECKS
 include flow/checks.mk
--include flow/flat_timing.mk
+include flow/flat_timing.mk
