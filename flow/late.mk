@@ -7,8 +7,16 @@ endif
 PYTHON_EXE ?= python3
 SLICE_HANDOFF := $(zvc_slice_DIR)/handoff
 
+# EXTRACTION
+# OpenROAD extracts each routed DEF as sign-off does. $(call extract,LEVEL,DEF,SPEF,LEFS)
+EXTRACT_SETTINGS := flow/common/extract.tcl
+extract = mkdir -p $($(1)_DIR)/logs && PLATFORM_DIR=$(PLATFORM_DIR) EXTRACT_DEF=$($(1)_DIR)/$(2) \
+  EXTRACT_SPEF=$($(1)_DIR)/$(3) EXTRACT_LEFS="$(4)" openroad -no_splash -no_init -threads $(PNR_THREADS) \
+  -exit flow/common/extract.tcl > $($(1)_DIR)/logs/extract_$(basename $(2)).log 2>&1 \
+  || (rm -f $($(1)_DIR)/$(3); tail -20 $($(1)_DIR)/logs/extract_$(basename $(2)).log; false)
+
 # LATE STAGES OF ONE LEVEL
-# $(call late_stages,LEVEL,VIEWS): VIEWS are read by every late stage
+# $(call late_stages,LEVEL,VIEWS,LEFS): VIEWS are read by every late stage, LEFS by extraction
 define late_stages
 $(1)_LATE_SETTINGS := $$($(1)_SETTINGS) tools/late.mk $(2)
 
@@ -26,13 +34,23 @@ $$($(1)_DIR)/6_final.sum: $$($(1)_DIR)/5_route.odb flow/$(1)/final.tcl $$($(1)_L
 	$$(stamp)
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.sum
 	$$(call pnr_stage,$(1),final)
-$$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb ;
+$$($(1)_DIR)/6_final.def: $$($(1)_DIR)/6_final.odb ;
+
+$$($(1)_DIR)/6_extract.sum: $$($(1)_DIR)/6_final.def $$(EXTRACT_SETTINGS) $(3) FORCE
+	$$(stamp)
+$$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_extract.sum
+	$$(call extract,$(1),6_final.def,6_final.spef,$(3))
 
 $$($(1)_DIR)/7_eco.sum: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.spef flow/$(1)/eco.tcl $$($(1)_LATE_SETTINGS) FORCE
 	$$(stamp)
 $$($(1)_DIR)/7_eco.odb: $$($(1)_DIR)/7_eco.sum
 	$$(call pnr_stage,$(1),eco)
-$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v $$($(1)_DIR)/final.spef: $$($(1)_DIR)/7_eco.odb ;
+$$($(1)_DIR)/final.def $$($(1)_DIR)/final.v: $$($(1)_DIR)/7_eco.odb ;
+
+$$($(1)_DIR)/final_extract.sum: $$($(1)_DIR)/final.def $$(EXTRACT_SETTINGS) $(3) FORCE
+	$$(stamp)
+$$($(1)_DIR)/final.spef: $$($(1)_DIR)/final_extract.sum
+	$$(call extract,$(1),final.def,final.spef,$(3))
 
 .PHONY: $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-gds $(1)-handoff
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
@@ -47,7 +65,7 @@ zvc_slice_ROUTE_INPUT := $(zvc_slice_DIR)/4_cts.odb
 zvc_top_ROUTE_INPUT := $(zvc_top_DIR)/4_scan_hold.odb
 
 $(eval $(call late_stages,zvc_slice,))
-$(eval $(call late_stages,zvc_top,$(SLICE_HANDOFF)/zvc_slice_slow.lib $(SLICE_HANDOFF)/zvc_slice_fast.lib))
+$(eval $(call late_stages,zvc_top,$(SLICE_HANDOFF)/zvc_slice_slow.lib $(SLICE_HANDOFF)/zvc_slice_fast.lib,$(SLICE_HANDOFF)/zvc_slice.lef))
 
 TOP_TEST_SDC := constraints/zvc_top_shift.sdc constraints/zvc_top_capture.sdc constraints/zvc_top_test_ports.sdc \
   constraints/zvc_top_env.sdc

@@ -3,8 +3,13 @@ load_stage $build/6_final.odb
 read_sdc constraints/scan_en_flow.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/6_final.spef
-read_sdc $::env(SDC_FILE)
-read_sdc constraints/scan_en_flow.sdc
+read_signoff_constraints
+# A port load set after the parasitics is timed wrongly until they are read again.
+read_spef $build/6_final.spef
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_setup.txt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/6_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # THRESHOLD SWAPS
 # The last setup misses on extracted wires are closed by moving cells on the failing paths to a
@@ -57,8 +62,22 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 puts "ECO $swapped cells moved to a faster flavor"
 
+# TIMING AFTER THE SWAPS
+# The swaps move no wire, so the parasitics read above still hold. The final outputs are extracted
+# again from the final DEF in a step of their own.
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/7_setup.txt
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/7_hold.txt
+foreach scene {slow fast} {
+  report_clock_skew -scenes $scene -digits 1
+  report_clock_latency -scenes $scene -digits 1
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+
 # OUTPUTS
-# They are written before extraction, which drops the router's patches from the database.
 set physical_cells {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
@@ -71,20 +90,3 @@ write_db $build/7_eco.odb
 write_def $build/final.def
 write_verilog -remove_cells $physical_cells $build/final.v
 
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-read_sdc $::env(SDC_FILE)
-read_sdc constraints/scan_en_flow.sdc
-report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/7_setup.txt
-report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/7_hold.txt
-foreach scene {slow fast} {
-  report_clock_skew -scenes $scene -digits 1
-  report_clock_latency -scenes $scene -digits 1
-}
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area

@@ -53,6 +53,13 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDefUnits]}]
 }
 
+# Timing on extracted wires reads sign-off's own additions to the functional constraints (driving
+# cells on the clock ports, scan_en held low), so that the flow's figure is sign-off's.
+proc read_signoff_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  read_sdc [string map {_func.sdc _func_signoff.sdc} $::env(SDC_FILE)]
+}
+
 proc load_stage {odb} {
   read_db $odb
   read_sdc $::env(SDC_FILE)
