@@ -11,6 +11,9 @@ source flow/common/test_hold.tcl
 set ::clock_tree_built 1
 # The functional constraints are not read: the first test mode would replace them.
 read_db $build/4_cts.odb
+if {[info exists scan_clock_ports]} {
+  hold_scan_clock_paths $scan_clock_ports
+}
 source flow/common/rc.tcl
 restrict_cells
 set fast_libraries [read_fast_libraries $fast_views]

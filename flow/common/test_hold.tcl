@@ -76,3 +76,34 @@ proc scene_worst_slack {scene min_max} {
   set end [lindex $ends 0]
   return [format "%.1f at %s" [expr {[$end slack] * 1e12}] [get_full_name [$end pin]]]
 }
+
+# SCAN CLOCK PATHS
+# In the functional mode the scan clocks are data, so later repair took their nets for signal nets:
+# after this stage the routing stage's repair put a buffer ahead of the configuration clock mux,
+# which moved that tree by 28 ps in the test modes (run top-pass-3). The nets from each scan clock
+# port through its buffers to the clock muxes are marked as clock nets and held, with their
+# buffers, so that routing and the ECO leave them as this stage timed them.
+proc hold_scan_clock_paths {port_pattern} {
+  set block [ord::get_db_block]
+  set held {}
+  set waiting [lmap port [get_ports $port_pattern] {$block findNet [get_full_name $port]}]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    $net setSigType CLOCK
+    $net setDoNotTouch 1
+    lappend held [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend waiting [$output getNet]
+        }
+      }
+    }
+  }
+  puts "SCAN CLOCK [llength $held] nets held: [join $held { }]"
+}

@@ -8,6 +8,7 @@ set slice_views $::env(SLICE_DIR)/handoff
 read_liberty $slice_views/zvc_slice_slow.lib
 set fast_views [list $slice_views/zvc_slice_fast.lib]
 set block_pattern u_slice*
+set scan_clock_ports scan_clk_*
 set test_modes {
   {shift {constraints/zvc_top_shift.sdc}}
   {capture {constraints/zvc_top_capture.sdc}}
