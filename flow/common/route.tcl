@@ -5,6 +5,10 @@ if {![info exists route_input]} {
 }
 load_stage $build/$route_input
 read_sdc constraints/scan_en_flow.sdc
+# A level may have its estimates follow the extraction rules instead of the wire values.
+if {[info exists estimates_by_rules] && $estimates_by_rules} {
+  estimate_by_extraction_rules $platform/rcx_patterns.rules
+}
 set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
