@@ -230,6 +230,16 @@ BUFx2 measured at 36 ps at SS with 3 fF, taken as 40 ps) and 20 ps for the diffe
 clock arrival between the levels. At FF the same buffer is about 17 ps, which leaves a
 hold budget of -5 ps after the offset.
 
+A top input that reaches a slice register is timed against both clock trees, the top's of
+some 400 ps and the slice's, and its delay counts from a register at the top, so the 5%
+derates act on both trees with no credit for their common part. At the top that took about
+40 ps more at SS than the slice's own analysis, and some 20 ps more hold at FF. The NPU and
+AXI4 inputs of the slice therefore take 30 ps more and 20 ps less than the sum above, which
+leaves the top 10 ps of its wire for setup. With the plain sum, the top had to put hold delay
+ahead of ``npu0_st_valid``, which then missed setup on the slice's long path behind it (run
+top-pass-3). The register and table ports come from top registers, whose clock shares the
+tree's root with the slice's, and keep the plain sum.
+
 .. list-table:: Slice port budgets (ps, outside the slice)
    :header-rows: 1
 
@@ -243,14 +253,14 @@ hold budget of -5 ps after the offset.
      - 375
      - 40
      - 20
-     - 435
-     - -5
+     - 465 (435 and 30 for the top's tree)
+     - -25
    * - ``axi_*``
      - 420
      - 40
      - 20
-     - 480
-     - -5
+     - 510 (480 and 30 for the top's tree)
+     - -25
    * - ``tbl_*``, ``cfg_*``, ``bist_*``
      - one cycle shared
      -

@@ -9,6 +9,7 @@ gds = "build/zvc_slice/final.gds"
 # PORT BUDGETS
 # The top's budgets plus its port buffer and wire (40 ps) and the clock offset between the levels
 # (20 ps). Ports between the levels share the cycle with the top, and rst_n also gates the outputs.
+# NPU and AXI4 inputs take 30 ps more and 20 ps less for the OCV of the top's clock tree.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
@@ -17,14 +18,14 @@ load_ff = 10.0
 [[timing.port]]
 name = ["npu_*"]
 modes = ["func"]
-input_ns = [-0.005, 0.435]
+input_ns = [-0.025, 0.465]
 output_ns = [-0.005, 0.435]
 against = "mean"
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [-0.005, 0.480]
+input_ns = [-0.025, 0.510]
 output_ns = [-0.005, 0.480]
 against = "mean"
 
