@@ -141,4 +141,6 @@ include flow/handoff.mk
 
 # OWN TARGET CHECKS
 include flow/checks.mk
+include flow/correlate.mk
+include flow/signoff.mk
 include flow/flat_timing.mk

@@ -1,0 +1,106 @@
+Timing correlation between the flow and sign-off
+================================================
+
+The flow's ECO stage read +8.4 ps of setup on the top's final layout (top-pass-3) where
+sign-off read -0.05 ps. We compared the two timers' setups item by item and measured the
+difference endpoint by endpoint with ``make correlate-LEVEL``, which times a level's final
+database in each mode and corner as the ECO stage does, one corner a session, and compares the
+slack of sign-off's worst 100 endpoints of each mode, corner and side with sign-off's
+``sta.tsv`` (``scripts/correlate.tcl``, ``scripts/correlate.py``). The comparison fails on a
+flow that is 3.5 ps off on one endpoint (``make check-correlate-case``).
+
+Differences found
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Flow before
+     - Sign-off
+     - Now
+   * - Extraction
+     - laypnr's own, cut layers without resistance
+     - OpenROAD on the DEF, the kit's via resistances, one process corner
+     - OpenROAD on the DEF as sign-off (``flow/common/extract.tcl``); the slice's SPEF equals
+       sign-off's byte for byte but for its date
+   * - Total capacitance, slice
+     - 111.3 pF
+     - 102.3 pF
+     - 102.3 pF
+   * - Clock port driving cell, ``scan_en`` held low
+     - not read after the tree
+     - read (``*_func_signoff.sdc``)
+     - read by the final and ECO stages
+   * - Port loads after the parasitics
+     - SDC read after the SPEF
+     - SPEF read again after the SDC
+     - SPEF read again after the SDC
+   * - Corners in one session
+     - slow and fast scenes
+     - one corner
+     - unchanged in the ECO stage; no generated clock, so the scenes do not mix
+   * - Libraries, derates, the 10% on the banks, uncertainty, pessimism removal
+     - the same files and SDC
+     - 
+     - no difference found
+   * - Register at the mean clock arrival (``at_mean_arrival``)
+     - chosen by the helper's branch for laypnr, over all scenes loaded
+     - chosen by its branch for OpenROAD, one corner
+     - not the same register at every corner; see below
+
+The estimates on global routes were a further difference inside the flow, not against sign-off:
+with the wire values, the top's long clock trunks read about 25% above extraction, so that at FF
+slice0's clock pin read 17 ps late against the reference register and the routing stage put hold
+delay ahead of slice0's inputs. The top's routing stage now estimates from the extraction rules,
+which came within 5 ps of sign-off's parasitics at that pin.
+
+Slice, before and after
+-----------------------
+
+Layout of signoff-4, compared with sign-off's run signoff-4. Flow minus sign-off, in ps, over
+sign-off's worst 100 endpoints; "over" counts those beyond 2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, side
+     - Before: mean, worst, over
+     - After: mean, worst, over
+   * - func SS setup
+     - +5.58, +8.78, 92
+     - -0.12, -7.29, 4
+   * - func SS hold
+     - +7.82, +11.80, 81
+     - +0.03, -0.38, 0
+   * - func FF setup
+     - +3.81, +4.32, 100
+     - -0.02, +0.14, 0
+   * - func FF hold
+     - +0.52, +4.47, 7
+     - +0.02, +0.14, 0
+   * - shift and capture SS setup
+     - -6.25, -33.27, 65
+     - -4.39, -31.52, 16
+   * - shift and capture SS hold
+     - +1.48, +3.99, 35
+     - -0.06, -0.49, 0
+   * - shift and capture FF setup
+     - -2.68, -14.28, 18
+     - -1.84, -13.45, 14
+   * - shift and capture FF hold
+     - +0.29, +1.27, 0
+     - -0.00, -0.21, 0
+
+Before, the flow read setup 5.6 ps and hold 7.8 ps better than sign-off at SS on average. After,
+every register-to-register path agrees within 0.5 ps. What is left are port paths: the flow and
+sign-off count a port's delay from different registers at the mean clock arrival, since sign-off's
+SDC helper chooses among many registers within a fraction of a picosecond of the mean with a
+different branch for each timer, and the pessimism removal between that register and the path's
+own clock then differs. In func at SS that is 4 endpoints (at most 7.3 ps, ``axi_awready`` into
+``u_write_queue``); in shift and capture it is the outputs, at 2 ns of slack. These stay open
+against the 2 ps aim (``signoff/pending``, row ``timing_correlation``), and the ECO stage keeps its
+margin for them.
+
+Runs: ``build/correlate/zvc_slice_before`` (the flow's old extraction and constraints) and
+``build/correlate/zvc_slice_orspef`` (the flow's extraction), both on the layout of signoff-4.
