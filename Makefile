@@ -97,20 +97,60 @@ check-floorplan: $(zvc_slice_DIR)/3_place.odb
 	$(call pnr_script,zvc_slice,scripts/check_floorplan.tcl)
 
 # CI
-# Steps run in this order and the first failure ends the run. The slice is placed, checked and proved
-# against the RTL. The bench runs at both levels with its coverage and its mutants. The top is held
-# to its constraints on its synthesized netlist and the slice's views.
-SIGNOFF_JOBS ?= 4
+# The bench of each level runs with its coverage and mutants from the start. Beside them the slice
+# is placed, and two lanes follow. In one the slice is checked, proved against the RTL and held to
+# its constraints. In the other its views and the top's synthesis lead to the top's early sign-off.
+# Make runs four steps at a time, so each lane has one step running. After a failure it starts no
+# further step and waits for those running, and the run fails.
+#
+# Of the machine's 15 cores each bench run takes CI_RTL_JOBS, the lane of the top's early sign-off
+# CI_LAYOUT_THREADS and that of the slice's checks CI_CHECK_THREADS. Placement runs before both
+# lanes and takes their share.
 CI_DIR ?= build/ci
+CI_LOGS := $(CI_DIR)/logs
+CI_RTL_JOBS ?= 5
+CI_LAYOUT_THREADS ?= 3
+CI_CHECK_THREADS ?= 2
+CI_PLACE_THREADS = $(shell expr $(CI_LAYOUT_THREADS) + $(CI_CHECK_THREADS))
+CI_RTL_CHECKS := lock,design,bench,coverage,mutants
+CI_PLACED := -o $(zvc_slice_DIR)/3_place.odb
+
+# $(call ci_step,NAME,COMMAND): the step's output goes to $(CI_LOGS)/NAME.log, which is printed if
+# the step fails
+ci_step = @mkdir -p $(CI_LOGS) && start=$$(date +%s) && echo "ci: $(1) started" && \
+  if { $(2); } > $(CI_LOGS)/$(1).log 2>&1; then echo "ci: $(1) passed in $$(($$(date +%s) - start)) s"; \
+  else echo "ci: $(1) failed after $$(($$(date +%s) - start)) s, $(CI_LOGS)/$(1).log:"; cat $(CI_LOGS)/$(1).log; exit 1; fi
+
+.PHONY: ci ci-slice-rtl ci-top-rtl ci-slice-place ci-check-floorplan ci-equiv ci-slice-early ci-views ci-top-early
 ci:
-	$(MAKE) zvc_slice-place
-	$(MAKE) check-floorplan
-	$(MAKE) equiv-zvc_slice EQUIV_NETLIST=$(zvc_slice_DIR)/3_place.v
-	signoff run signoff/zvc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice
-	signoff run signoff/zvc_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top
-	signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_slice_early
-	$(MAKE) zvc_slice-views $(zvc_top_DIR)/synth.v
-	signoff run signoff/zvc_top.toml --early $(zvc_top_DIR)/synth.v -j $(SIGNOFF_JOBS) --out $(CI_DIR)/zvc_top_early
+	rm -rf $(CI_LOGS)
+	$(MAKE) --no-print-directory -j 4 ci-top-early ci-slice-early ci-slice-rtl ci-top-rtl
+
+ci-slice-rtl:
+	$(call ci_step,slice-rtl,signoff run signoff/zvc_slice.toml --only $(CI_RTL_CHECKS) -j $(CI_RTL_JOBS) --out $(CI_DIR)/zvc_slice)
+
+ci-top-rtl:
+	$(call ci_step,top-rtl,signoff run signoff/zvc_top.toml --only $(CI_RTL_CHECKS) -j $(CI_RTL_JOBS) --out $(CI_DIR)/zvc_top)
+
+ci-slice-place:
+	$(call ci_step,slice-place,$(MAKE) zvc_slice-place PNR_THREADS=$(CI_PLACE_THREADS) SYNTH_THREADS=$(CI_PLACE_THREADS))
+
+# Later steps take the placed slice as it is, so that two of them never rewrite its stage sums at
+# once.
+ci-check-floorplan: ci-slice-place
+	$(call ci_step,check-floorplan,$(MAKE) check-floorplan $(CI_PLACED) PNR_THREADS=$(CI_CHECK_THREADS))
+
+ci-equiv: ci-check-floorplan
+	$(call ci_step,equiv,$(MAKE) equiv-zvc_slice EQUIV_NETLIST=$(zvc_slice_DIR)/3_place.v $(CI_PLACED) EQCHECK_THREADS=$(CI_CHECK_THREADS))
+
+ci-slice-early: ci-equiv
+	$(call ci_step,slice-early,signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def -j $(CI_CHECK_THREADS) --out $(CI_DIR)/zvc_slice_early)
+
+ci-views: ci-slice-place
+	$(call ci_step,views,$(MAKE) zvc_slice-views $(zvc_top_DIR)/synth.v $(CI_PLACED) PNR_THREADS=$(CI_LAYOUT_THREADS) SYNTH_THREADS=$(CI_LAYOUT_THREADS))
+
+ci-top-early: ci-views
+	$(call ci_step,top-early,signoff run signoff/zvc_top.toml --early $(zvc_top_DIR)/synth.v -j $(CI_LAYOUT_THREADS) --out $(CI_DIR)/zvc_top_early)
 
 # PICTURES
 # OpenROAD draws the placed DEF, since it cannot read the placer's own database. Cells show only at

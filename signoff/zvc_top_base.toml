@@ -1,9 +1,10 @@
 include = ["signoff/zvc_top.limits.toml", "signoff/zvc_top_bumps.toml"]
 design = "design.json"
-# The top's timing audit in func at SS took about two hours in run top-whole-1 and did not finish
-# within the 120 minutes that a patience of 2 allows when other runs shared the machine (run
-# top-timing-5).
-patience = 3
+# The top's timing audit in func at SS times each of some 4,400 input ports on its own, twice,
+# and each such query visits all 17,000 endpoints: about 1.1 to 1.3 s a query, 135 to 180
+# minutes in all, whatever the constraints (run record "Time of the top's timing audit"). It
+# did not finish within the 120 minutes that a patience of 3 allows (run top-timing-5).
+patience = 6
 
 # The chip's test clock controller makes all five scan clocks from one source with fixed phases.
 related_clocks = [["scan_clk_top", "scan_clk_s0", "scan_clk_s1", "scan_clk_s2", "scan_clk_s3"]]
