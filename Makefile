@@ -103,15 +103,15 @@ check-floorplan: $(zvc_slice_DIR)/3_place.odb
 # Make runs four steps at a time, so each lane has one step running. After a failure it starts no
 # further step and waits for those running, and the run fails.
 #
-# Of the machine's 15 cores each bench run takes CI_RTL_JOBS, the lane of the top's early sign-off
-# CI_LAYOUT_THREADS and that of the slice's checks CI_CHECK_THREADS. Placement runs before both
-# lanes and takes their share.
+# Of the machine's 15 cores each bench run takes CI_RTL_JOBS, the slice's lane CI_SLICE_THREADS and
+# the top's lane CI_TOP_THREADS. Placement runs before both lanes and takes their share. The slice's
+# early sign-off is the longest step of the lanes, so its lane has the larger share.
 CI_DIR ?= build/ci
 CI_LOGS := $(CI_DIR)/logs
 CI_RTL_JOBS ?= 5
-CI_LAYOUT_THREADS ?= 3
-CI_CHECK_THREADS ?= 2
-CI_PLACE_THREADS = $(shell expr $(CI_LAYOUT_THREADS) + $(CI_CHECK_THREADS))
+CI_SLICE_THREADS ?= 3
+CI_TOP_THREADS ?= 2
+CI_PLACE_THREADS = $(shell expr $(CI_SLICE_THREADS) + $(CI_TOP_THREADS))
 CI_RTL_CHECKS := lock,design,bench,coverage,mutants
 CI_PLACED := -o $(zvc_slice_DIR)/3_place.odb
 
@@ -138,19 +138,19 @@ ci-slice-place:
 # Later steps take the placed slice as it is, so that two of them never rewrite its stage sums at
 # once.
 ci-check-floorplan: ci-slice-place
-	$(call ci_step,check-floorplan,$(MAKE) check-floorplan $(CI_PLACED) PNR_THREADS=$(CI_CHECK_THREADS))
+	$(call ci_step,check-floorplan,$(MAKE) check-floorplan $(CI_PLACED) PNR_THREADS=$(CI_SLICE_THREADS))
 
 ci-equiv: ci-check-floorplan
-	$(call ci_step,equiv,$(MAKE) equiv-zvc_slice EQUIV_NETLIST=$(zvc_slice_DIR)/3_place.v $(CI_PLACED) EQCHECK_THREADS=$(CI_CHECK_THREADS))
+	$(call ci_step,equiv,$(MAKE) equiv-zvc_slice EQUIV_NETLIST=$(zvc_slice_DIR)/3_place.v $(CI_PLACED) EQCHECK_THREADS=$(CI_SLICE_THREADS))
 
 ci-slice-early: ci-equiv
-	$(call ci_step,slice-early,signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def -j $(CI_CHECK_THREADS) --out $(CI_DIR)/zvc_slice_early)
+	$(call ci_step,slice-early,signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def -j $(CI_SLICE_THREADS) --out $(CI_DIR)/zvc_slice_early)
 
 ci-views: ci-slice-place
-	$(call ci_step,views,$(MAKE) zvc_slice-views $(zvc_top_DIR)/synth.v $(CI_PLACED) PNR_THREADS=$(CI_LAYOUT_THREADS) SYNTH_THREADS=$(CI_LAYOUT_THREADS))
+	$(call ci_step,views,$(MAKE) zvc_slice-views $(zvc_top_DIR)/synth.v $(CI_PLACED) PNR_THREADS=$(CI_TOP_THREADS) SYNTH_THREADS=$(CI_TOP_THREADS))
 
 ci-top-early: ci-views
-	$(call ci_step,top-early,signoff run signoff/zvc_top.toml --early $(zvc_top_DIR)/synth.v -j $(CI_LAYOUT_THREADS) --out $(CI_DIR)/zvc_top_early)
+	$(call ci_step,top-early,signoff run signoff/zvc_top.toml --early $(zvc_top_DIR)/synth.v -j $(CI_TOP_THREADS) --out $(CI_DIR)/zvc_top_early)
 
 # PICTURES
 # OpenROAD draws the placed DEF, since it cannot read the placer's own database. Cells show only at
