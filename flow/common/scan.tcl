@@ -31,11 +31,20 @@ proc swap_scan_flops {scan_enable} {
   puts "SCAN swapped $swapped flops"
 }
 
+# Name of the clock at a flop's clock pin, or none.
+proc flop_clock {inst} {
+  set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  return [expr {[llength $clocks] ? [get_name [lindex $clocks 0]] : "none"}]
+}
+
 # CHAIN STITCHING
 # Flops are dealt to the chains in vertical strips of equal count, west to east, and each chain runs
 # through its strip in rows of a few microns, alternating direction. A synchronizer's first stage
-# must never end a chain, so the last other flop of the strip is moved to the end.
-proc stitch_scan_chains {chains scan_in scan_out sync_pattern clock description} {
+# must never end a chain, so the last other flop of the strip is moved to the end. Where the scan
+# inputs' delays count from one clock (start_clock), a chain must begin on a flop of that clock: a
+# scan input that reached another clock's flop was a crossing whose bound counted from a register
+# deep in the first clock's tree, and missed it by 238 ps (run top-pass-4).
+proc stitch_scan_chains {chains scan_in scan_out sync_pattern clock description {start_clock {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set row_step [expr {round(5.0 * $dbu)}]
@@ -71,6 +80,13 @@ proc stitch_scan_chains {chains scan_in scan_out sync_pattern clock description}
     set last [llength $ordered]
     while {[string match $sync_pattern [[lindex $ordered [incr last -1]] getName]]} {}
     set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+    if {$start_clock ne ""} {
+      set first 0
+      while {[flop_clock [lindex $ordered $first]] ne $start_clock} {
+        incr first
+      }
+      set ordered [concat [list [lindex $ordered $first]] [lreplace $ordered $first $first]]
+    }
     dict set orders $chain $ordered
     puts $report [format "%-6d %-7d %-12s %-12s %s" $chain $length "$scan_in\[$chain\]" "$scan_out\[$chain\]" $clock]
   }

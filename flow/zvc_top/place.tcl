@@ -66,7 +66,8 @@ lappend moved {*}$sync_flops
 
 # SCAN CHAINS
 # Chains are stitched on the first placement, so that neighbours in a chain are neighbours on the die.
-stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $sync_pattern $scan_clock $build/scan_chains.txt
+stitch_scan_chains $scan_chains $scan_in_port $scan_out_port $sync_pattern $scan_clock $build/scan_chains.txt \
+  clk_core
 global_placement -incremental -timing_driven -density $place_density -random_seed $::env(PNR_SEED)
 foreach inst $moved {
   $inst setPlacementStatus PLACED
