@@ -57,7 +57,7 @@ $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb
 $(1)-eco: $$($(1)_DIR)/7_eco.odb
-$(1)-gds: $$($(1)_DIR)/final.gds
+$(1)-gds: $$($(1)_DIR)/final.gds $$($(1)_DIR)/final.spef
 endef
 
 # The top repairs hold in the test modes in a stage of its own between the clock tree and routing.
