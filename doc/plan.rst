@@ -37,11 +37,9 @@ Levels
        clock muxes, reset synchronizers
 
 The width of the compactor and expander is ``LANES`` in ``zvc_pkg``, 32 or 16 BF16
-values a cycle. It was chosen from the first synthesis as the value whose slice comes
-nearest 24,000 cells: 64,145 cells at 16 lanes against 74,073 at 32, so ``LANES`` is 16.
-Both counts are far above the estimate. Most of the difference is in registers (about
-18,000 bits: write queue, holding buffers, and the 512- and 1,024-bit stage registers of
-both datapaths) and in the multiplexer in front of each enabled register bit.
+values a cycle. The first synthesis of the slice (run synth-1) gave 74,073 cells at 32
+lanes and 64,145 at 16, and ``LANES`` is 16, the smaller slice. The sizes of the full
+design at 16 lanes are derived below.
 
 Throughput
 ~~~~~~~~~~
@@ -118,32 +116,146 @@ cycles, 1.5 bank cycles a cycle. Four slices ask 6 of the 8 bank cycles, so the 
 75% busy at full rate. The offset of 2s in the bank index spreads slices that run in
 step.
 
+Cells and registers
+~~~~~~~~~~~~~~~~~~~
+
+The first estimate, made before the RTL, was 24,000 cells a slice and 14,000 at the top,
+and it is kept here only as history.
+
+The plan's sizes are those that the full design measures at 16 lanes. The synthesis rows
+count the netlist that the layout starts from. Those of slice-pass-5 and top-pass-4 leave
+out the macros (the slice's four SRAMs, the top's eight banks and four slices), and the
+first synthesis is given as recorded. The placed rows are sign-off's count and cell area
+after the scan swap, the clock tree, taps and every repair.
+
+.. list-table:: Cells and registers at 16 lanes
+   :header-rows: 1
+
+   * - Level
+     - Stage
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Run
+   * - Slice
+     - first synthesis
+     - 64,145
+     - 17,878
+     -
+     - synth-1
+   * - Slice
+     - synthesis
+     - 58,407
+     - 16,002
+     - 8,809
+     - slice-pass-5
+   * - Slice
+     - placed and repaired
+     - 70,874
+     -
+     - 10,915
+     - signoff-4
+   * - Top
+     - first synthesis
+     - 22,058
+     - 3,596
+     -
+     - synth-1
+   * - Top
+     - synthesis
+     - 21,417
+     - 3,604
+     - 2,780
+     - top-pass-4
+   * - Top
+     - placed and repaired
+     - 35,873
+     -
+     - 4,141
+     - top-whole-1
+
+Registers take the largest share of the cell area at both levels, 4,666 of 8,809 um2 in the
+slice and 1,051 of 2,780 um2 at the top. The slice's registers are spread over its units as
+below (synthesis of slice-pass-5). At the top, the table holds 2,912 of the 3,604 (the
+eight port queues and the bank pipelines), the register file 510, the register port 118,
+BIST 60 and the reset synchronizers 4 (synthesis of top-pass-4).
+
+.. list-table:: Slice registers by unit (slice-pass-5)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Registers
+   * - write queue
+     - ``u_write_queue``
+     - 3,807
+   * - reorder buffer, holding buffers
+     - ``u_rob``
+     - 3,209
+   * - store datapath
+     - ``u_store_datapath``
+     - 2,305
+   * - load datapath
+     - ``u_load_datapath``
+     - 2,202
+   * - reorder buffer control
+     - ``u_rob_control``
+     - 2,044
+   * - store port
+     - ``u_store_port``
+     - 1,043
+   * - store tracker
+     - ``u_tracker``
+     - 789
+   * - output register
+     - ``u_output``
+     - 536
+   * - admission
+     - ``u_admit``
+     - 65
+   * - slice top
+     - ``zvc_slice``
+     - 2
+
+Most of the other cells follow from the registers. The kit's flop has an inverted output
+only, so 12,536 of the slice's 42,405 other cells are inverters behind a register, and
+8,849 are AO32 gates that take their register's own output back, the select between the
+held and the new value of an enabled bit. The first synthesis found the same select, about
+17,000 cells at 32 lanes (synth-1). The remaining 21,020 are the logic of the datapaths and
+their control. At the top, 3,292 of its 17,813 other cells are inverters behind a register
+and 1,455 are enable selects (top-pass-4). In the first synthesis the eight port queues of
+the table took about 11,800 of the top's cells (synth-1).
+
 Slice outline
 ~~~~~~~~~~~~~
 
-The first estimate is 24,000 cells at about 0.15 um2, about 4,500 um2 with scan and
-repair. The four ROB macros add 4 x 33.25 x 46.8 = 6,224 um2. At 46% utilization the
-core is about 23,300 um2, 139 um wide by 167 um tall at 1.2:1. The outline is redone
-from the synthesized netlist and frozen with the RTL. At 16 lanes the slice synthesizes
-to 58,540 cells, 10,572 um2 of cells after placement, so the floorplan stage sizes the die
-to 173.3 um by 207.9 um for 46% at the floorplan.
+The floorplan stage sizes the slice from its synthesized netlist, with every flop counted
+at the size of its scan twin. In slice-pass-5 that is 9,975.5 um2 of cells, and the four
+ROB macros add 4 x 33.25 x 46.8 = 6,224.4 um2. At 46% the core needs
+(9,975.5 + 6,224.4) / 0.46 = 35,217 um2. With a margin of 1.08 um on each side and a die
+1.2 times as tall as it is wide, rounded to the sites and rows, the die is 173.286 um by
+207.9 um (36,026 um2) and its core 171.126 um by 205.74 um (35,207 um2). After placement
+and repair sign-off counts 10,915 um2 of cells and 48.95% utilization (signoff-4).
 
 Top outline
 ~~~~~~~~~~~
 
-Four slices of 139 um, three channels and one table column of about 90 um (two stacks of
-four banks of 16.72 um with logic between), with channels and edge strips of at most
-12 um, give a first estimate of about 700 um by 181 um. With the slice at its present
-size the top is 820.8 um by 229.0 um.
+The top is one slice high plus two edge strips, and it is four slices, the table column,
+the four channels between them and two side strips wide. Strips and channels are set to
+10.8 um, and rounding each edge to the 2.16 um grid of the rows and of the M4 and M5 tracks
+leaves them between 10.26 and 10.82 um. The table column holds two stacks of four
+``fakeram_256x64`` (16.72 um wide, each with a 1 um halo) and, between the stacks, the
+top's own cells at 50% over the slice's height. In top-pass-4 these are 3,042.5 um2, which
+take 29.3 um, so the column is 64.8 um wide. The die is 820.8 um by 228.96 um
+(187,930 um2). After placement and repair sign-off counts 4,141 um2 of the top's own cells
+(top-whole-1).
 
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The floorplan stage derives both outlines from the synthesized netlists, with every flop
-counted at the size of its scan twin. The slice's core holds its cells and the four ROB
-macros at 46% and is 1.2 times as tall as it is wide. The top's height is the slice's
-plus the two edge strips, and its width is the four slices, three channels, two side
-strips and the table column, which holds the eight banks and the top's own cells at 50%.
+Both outlines were frozen with the RTL at ``37e0fbb``. The floorplan stage derives them
+from the synthesized netlists as above, and the floorplans of slice-pass-5 and top-pass-4
+give the same dies.
 
 .. list-table::
    :header-rows: 1
@@ -155,15 +267,15 @@ strips and the table column, which holds the eight banks and the top's own cells
      - Die area
      - Utilization at the floorplan
    * - Slice
-     - 9,970 um2
+     - 9,975.5 um2 (slice-pass-5)
      - 6,224 um2 (four ``fakeram7_64x256``)
-     - 173.3 x 207.9 um (1.2:1)
+     - 173.286 x 207.9 um (1.2:1)
      - 36,026 um2
      - 46% of the core
    * - Top
-     - 3,037 um2
+     - 3,042.5 um2 (top-pass-4)
      - 8 ``fakeram_256x64`` and 4 slices
-     - 820.8 x 229.0 um
+     - 820.8 x 228.96 um
      - 187,930 um2
      - 50% of the table column's free area
 
