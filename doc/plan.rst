@@ -342,8 +342,9 @@ BUFx2 measured at 36 ps at SS with 3 fF, taken as 40 ps) and 20 ps for the diffe
 clock arrival between the levels. At FF the same buffer is about 17 ps, which leaves a
 hold budget of -5 ps after the offset.
 
-A top input that reaches a slice register is timed against both clock trees, the top's of
-some 400 ps and the slice's, and its delay counts from a register at the top, so the 5%
+A top input that reaches a slice register is timed against both clock trees, the top's up to
+the slice's clock pin (464 ps at SS and 261 ps at FF in top-pass-4) and the slice's, and its
+delay counts from a register at the top, so the 5%
 derates act on both trees with no credit for their common part. At the top that took about
 40 ps more at SS than the slice's own analysis, and some 20 ps more hold at FF. The NPU and
 AXI4 inputs of the slice therefore take 30 ps more and 20 ps less than the sum above, which

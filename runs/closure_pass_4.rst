@@ -23,8 +23,9 @@ The port path into u_slice0
 at SS) and short ones (``expect_second``). Its window at the pin was 48 ps of setup and 157 ps
 of hold at SS. The slice's budgets (435 ps and -5 ps at the pin) were the top's plus its port
 buffer and wire and the clock offset between the levels. But a top input counts from a register
-at the top and reaches a slice register through both trees, with the 5% derates on some 400 ps
-more of tree and no credit for the common part: about 40 ps more setup at SS, and some 20 ps
+at the top and reaches a slice register through both trees, with the 5% derates on the top's
+tree as well (464 ps to the slice's clock pin at SS, 261 ps at FF) and no credit for the common
+part: about 40 ps more setup at SS, and some 20 ps
 more hold at FF, than the slice's own analysis sees. Flat timing showed the same path at +10.5 ps
 of setup. So the top had to put hold delay ahead of the pin (two buffers, 36 ps at SS), and the
 long path behind it then had no setup left. Every slice0 input showed the same pattern: a

@@ -249,7 +249,8 @@ def cell_libraries(platform, corner):
 
 
 # Each driver that the timer lists as unannotated is sorted into an output without a net or a net
-# without a load, which have no wire to annotate, and a net that the SPEF misses.
+# without a load (an input port that nothing reads among them), which have no wire to annotate,
+# and a net that the SPEF misses.
 ANNOTATION = """with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 puts $annotation
 foreach line [split $annotation "\\n"] {
@@ -261,6 +262,11 @@ foreach line [split $annotation "\\n"] {
     if {$net in {{} NULL}} {
       set state unconnected
     } elseif {[llength [get_pins -quiet -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+      set state unloaded
+    }
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet -of_objects [get_ports $name]]
+    if {$net in {{} NULL} || [llength [get_pins -quiet -of_objects $net]] == 0} {
       set state unloaded
     }
   }
