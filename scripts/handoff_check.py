@@ -265,7 +265,7 @@ foreach line [split $annotation "\\n"] {
       set state unloaded
     }
   } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet -of_objects [get_ports $name]]
+    set net [get_nets -quiet $name]
     if {$net in {{} NULL} || [llength [get_pins -quiet -of_objects $net]] == 0} {
       set state unloaded
     }
