@@ -145,16 +145,21 @@ check-handoff-cases:
 # Pictures of the static drop that sign-off's IR step wrote, one for each level and mode, with the
 # run's name in the title. They are committed beside the run records.
 IR_RUNS_DIR ?= build/signoff
-IR_RUN_zvc_slice_func ?= zvc_slice_run4
-IR_RUN_zvc_slice_shift ?= zvc_slice_shift_ir
+IR_RUN_zvc_slice_func ?= zvc_slice
+IR_RUN_zvc_slice_shift ?= zvc_slice_shift_ir5
 IR_RUN_zvc_top_func ?= top_ir3
 IR_RUN_zvc_top_shift ?= top_shift_ir2
+# The names of the runs in the records, for the titles
+IR_NAME_zvc_slice_func ?= signoff-5
+IR_NAME_zvc_slice_shift ?= slice-shift-ir-5
+IR_NAME_zvc_top_func ?= top-ir-3
+IR_NAME_zvc_top_shift ?= top-shift-ir-2
 # The system's Python is the one that Debian's python3-matplotlib serves.
 IR_MAP_PYTHON ?= /usr/bin/python3
 IR_MAP_DIR ?= runs
 
 # $(call ir_map,LEVEL,MODE,PICTURE)
-ir_map = $(IR_MAP_PYTHON) scripts/ir_map.py --run-dir $(IR_RUNS_DIR)/$(IR_RUN_$(1)_$(2)) --run-name $(IR_RUN_$(1)_$(2)) \
+ir_map = $(IR_MAP_PYTHON) scripts/ir_map.py --run-dir $(IR_RUNS_DIR)/$(IR_RUN_$(1)_$(2)) --run-name $(IR_NAME_$(1)_$(2)) \
   --level $(1) --mode $(2) $(if $(filter zvc_top,$(1)),--bumps signoff/zvc_top_bumps.toml \
   --block-lef $(zvc_slice_HANDOFF)/zvc_slice.lef) --output $(IR_MAP_DIR)/$(3)
 

@@ -273,6 +273,61 @@ wires; the others are sign-off's.
      -
      -
      - Second pass of the top: audits ended in a time-out
+   * - slice-pass-5
+     - slice
+     - ``957242c``, flow of ``8dbb0f9``
+     - ECO (flow, sign-off's extraction)
+     - +16.1
+     - 0
+     - +1.8 ps
+     - 0
+     -
+     - 36,026 die
+     - Closure pass: input budgets for the top's tree (``closure_pass_4.rst``)
+   * - top-pass-4
+     - top
+     - ``957242c``, flow of ``5c9d196``
+     - ECO (flow, sign-off's extraction)
+     - +15.0
+     - 0
+     - +4.9 ps
+     - 0
+     -
+     - 187,930 die
+     - Closure pass: correlation, held scan clocks, chains start on clk_core
+   * - signoff-5
+     - slice
+     - ``957242c``, layout of slice-pass-5
+     - whole sign-off (recorded)
+     - +16.0
+     - 0
+     - +1.3 ps
+     - 0
+     - 0
+     - 36,026 die
+     - Fifth whole sign-off of the slice: SIGNOFF PASS (``slice_signoff_5.rst``)
+   * - slice-shift-ir-5
+     - slice
+     - layout of slice-pass-5
+     - sign-off, power and IR in shift
+     -
+     -
+     -
+     -
+     -
+     -
+     - 15.67 mW, 0.078% on VDD
+   * - correlate (slice)
+     - slice
+     - layout of signoff-4
+     - flow against sign-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Timing correlation before and after (``timing_correlation.rst``)
 
 IR maps
 -------

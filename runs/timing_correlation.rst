@@ -104,3 +104,11 @@ margin for them.
 
 Runs: ``build/correlate/zvc_slice_before`` (the flow's old extraction and constraints) and
 ``build/correlate/zvc_slice_orspef`` (the flow's extraction), both on the layout of signoff-4.
+
+On slice-pass-5 against its sign-off run signoff-5, the same comparison reads within 0.4 ps on
+average in every mode and corner. Its worst 100 hold endpoints at SS are now mostly NPU and AXI4
+inputs, whose -25 ps budget puts them near the top of the list, and 70 of them differ by more
+than 2 ps (at most 9.0 ps, ``u_write_queue.data_valid``), for the same reason as above: the flow
+counts from ``u_write_queue`` registers, sign-off from ``u_store_datapath.place_values[107]``.
+Elsewhere 1 setup endpoint at SS (4.8 ps), 10 hold endpoints at FF (3.5 ps) and 2 outputs in
+shift and capture at FF (17.5 ps, with 2 ns of slack) are beyond 2 ps.
