@@ -18,7 +18,7 @@ beside the flow's runs, and its figures are recorded in ``runs/signoff.csv``.
    :header-rows: 1
 
    * - Figure
-     - signoff-4 (slice-pass-4)
+     - signoff-4 (layout of ``38068d8``)
      - signoff-5 (slice-pass-5)
    * - Setup, func, SS
      - +33.9 ps
