@@ -54,12 +54,13 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clo
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
-# SCAN INPUTS
-# The scan inputs' delays count from a clk_core register deep in the tree, which the crossing
+# SCAN PORTS
+# The scan ports' delays count from a clk_core register deep in the tree, which the crossing
 # bound's -ignore_clock_latency does not take off, so a scan input at a clk_cfg flop missed that
-# bound by 238 ps (run top-pass-4). The stitching therefore starts every chain on a clk_core flop.
-# A false path there instead left the crossing without a bound, which sign-off does not accept
-# (run top-whole-1, u_reset_cfg.meta_q).
+# bound by 238 ps, and sign-off's crossing check found a scan output taken from a clk_cfg flop
+# unqualified (run top-pass-4). The stitching therefore starts and ends every chain on a clk_core
+# flop. A false path there instead left the crossing without a bound, which sign-off does not
+# accept (run top-whole-1, u_reset_cfg.meta_q).
 
 # RESETS
 # Both reset pins are asynchronous and enter a two-flop synchronizer on their own clock. The bound

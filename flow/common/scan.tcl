@@ -41,9 +41,10 @@ proc flop_clock {inst} {
 # Flops are dealt to the chains in vertical strips of equal count, west to east, and each chain runs
 # through its strip in rows of a few microns, alternating direction. A synchronizer's first stage
 # must never end a chain, so the last other flop of the strip is moved to the end. Where the scan
-# inputs' delays count from one clock (start_clock), a chain must begin on a flop of that clock: a
-# scan input that reached another clock's flop was a crossing whose bound counted from a register
-# deep in the first clock's tree, and missed it by 238 ps (run top-pass-4).
+# ports' delays count from one clock (start_clock), a chain must also begin and end on flops of
+# that clock: a scan input that reached another clock's flop was a crossing whose bound counted
+# from a register deep in the first clock's tree, and missed it by 238 ps, and a scan output
+# taken from another clock's flop is a crossing that sign-off finds unqualified (run top-pass-4).
 proc stitch_scan_chains {chains scan_in scan_out sync_pattern clock description {start_clock {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -86,6 +87,10 @@ proc stitch_scan_chains {chains scan_in scan_out sync_pattern clock description 
         incr first
       }
       set ordered [concat [list [lindex $ordered $first]] [lreplace $ordered $first $first]]
+      set last [llength $ordered]
+      while {[flop_clock [lindex $ordered [incr last -1]]] ne $start_clock ||
+             [string match $sync_pattern [[lindex $ordered $last] getName]]} {}
+      set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
     }
     dict set orders $chain $ordered
     puts $report [format "%-6d %-7d %-12s %-12s %s" $chain $length "$scan_in\[$chain\]" "$scan_out\[$chain\]" $clock]

@@ -79,6 +79,15 @@ foreach inst $moved {
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 buffer_ports
+# The nets between the ports and their buffers are held, so that no later repair hangs logic on a
+# port or takes its buffer out: setup repair once split rst_cfg_n's net and left the reset
+# bypass on the pin, which sign-off's port buffer check does not accept (run top-pass-4).
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
