@@ -79,12 +79,17 @@ foreach inst $moved {
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 buffer_ports
-# The nets between the ports and their buffers are held, so that no later repair hangs logic on a
-# port or takes its buffer out: setup repair once split rst_cfg_n's net and left the reset
-# bypass on the pin, which sign-off's port buffer check does not accept (run top-pass-4).
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+# The net between an input port and its buffer is held, so that no later repair hangs logic on
+# the pin or takes the buffer out: setup repair once split rst_cfg_n's net and left the reset
+# bypass on the pin, which sign-off's port buffer check does not accept (run top-pass-4). Ports
+# without a buffer of their own, such as scan_mode under case analysis, stay free for repair.
+foreach port [all_inputs -no_clocks] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     $net setDoNotTouch 1
   }
 }
