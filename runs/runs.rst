@@ -317,6 +317,50 @@ wires; the others are sign-off's.
      -
      -
      - 15.67 mW, 0.078% on VDD
+   * - top-checks-6
+     - top
+     - layout of top-pass-4
+     - sign-off, every check but the audits
+     - +11.7
+     - 0
+     - +4.0 ps (func); slice inputs in the ``tool:`` row
+     - 0
+     - 0
+     - 187,930 die
+     - crossings and electrical fail, fixed in top-pass-5 (``top_checks_6.rst``)
+   * - top-shift-ir-6
+     - top
+     - layout of top-pass-4
+     - sign-off, power and IR in shift
+     -
+     -
+     -
+     -
+     -
+     -
+     - 73.5 mW, 0.41% on VDD
+   * - top-pass-5
+     - top
+     - ``957242c``, flow of ``740da11``
+     - ECO (flow, sign-off's extraction)
+     - +17.2
+     - 0
+     - +9.1 ps
+     - 0
+     -
+     - 187,930 die
+     - Chains end on clk_core flops, input port nets held
+   * - top-pass-5-check
+     - top
+     - layout of top-pass-5
+     - sign-off, crossings, electrical, slack, structure, placement
+     - +30.1
+     - 0
+     - +8.4 ps (func); slice inputs in the ``tool:`` row
+     -
+     -
+     -
+     - crossings and electrical pass
    * - correlate (slice)
      - slice
      - layout of signoff-4
