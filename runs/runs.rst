@@ -379,6 +379,6 @@ IR maps
 ``ir_slice_func.png``, ``ir_slice_shift.png``, ``ir_top_func.png`` and ``ir_top_shift.png`` show
 the static drop on VDD and VSS in mV that sign-off's IR step wrote, with the top's bump feeds or
 the slice's M6 pins and the worst point marked. ``make ir-maps`` draws them (``scripts/ir_map.py``)
-from the sign-off run folders of signoff-4 (slice, func), slice-shift-ir, top-ir-3 and
-top-shift-ir-2, which the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
+from the sign-off run folders of signoff-5 (slice, func), slice-shift-ir-5, top-checks-6 and
+top-shift-ir-6, which the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
 ``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. Each title gives its run.

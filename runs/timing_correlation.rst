@@ -112,3 +112,32 @@ than 2 ps (at most 9.0 ps, ``u_write_queue.data_valid``), for the same reason as
 counts from ``u_write_queue`` registers, sign-off from ``u_store_datapath.place_values[107]``.
 Elsewhere 1 setup endpoint at SS (4.8 ps), 10 hold endpoints at FF (3.5 ps) and 2 outputs in
 shift and capture at FF (17.5 ps, with 2 ns of slack) are beyond 2 ps.
+
+Top
+---
+
+Layout of top-pass-4 against run top-checks-6 (``build/correlate/zvc_top``). Flow minus sign-off,
+in ps, over sign-off's worst 100 endpoints of each mode, corner and side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner, side
+     - Mean, worst, over 2 ps
+   * - func SS setup
+     - +2.40, +2.42, 100
+   * - func SS hold
+     - +1.37, +2.40, 3
+   * - func FF setup and hold
+     - +0.77 and +0.53, at most +0.80, 0
+   * - shift and capture SS setup
+     - -0.31, -53.39, 1 (``reg_ack``)
+   * - shift and capture SS hold, FF setup and hold
+     - within 0.5 on average, at most 27.05 (``reg_ack``), 1
+
+Func setup at SS is 2.4 ps more hopeful in the flow on every one of the worst 100 endpoints,
+which are slice inputs: the flow's reference register for the port delays arrives 2.4 ps later
+than sign-off's. ``reg_ack``, an output timed from ``clk_cfg`` in the test modes, is 53 ps more
+pessimistic in the flow for the same reason. Both stay in the pending row; the ECO stage's 15 ps
+margin covers the first.
+

@@ -19,18 +19,19 @@ south. The routed slice is in `runs/final_slice.png`.
 
 Figures come from the runs named in the last column, recorded under `runs/`. The current
 layouts are slice-pass-5 (flow of `8dbb0f9`, which the flow of this commit rebuilds byte for
-byte) and top-pass-4 (flow of `5c9d196`, likewise), described in `runs/closure_pass_4.rst`.
-The RTL is the frozen `37e0fbb` with the datapath assertions of `957242c`, which synthesis
-drops. Bench figures are from the testbench at `6d899b1`. Figures from earlier layouts say so.
+byte) and top-pass-5 (flow of `740da11`), described in `runs/closure_pass_4.rst` and
+`runs/top_checks_6.rst`; some top figures are still those of top-pass-4 (flow of `5c9d196`),
+and say so. The RTL is the frozen `37e0fbb` with the datapath assertions of `957242c`, which
+synthesis drops. Bench figures are from the testbench at `6d899b1`.
 
 | Target | Requirement | Measured | Status | Run |
 |---|---|---|---|---|
 | Compaction lanes | 16 to 32 | 16 | met | first synthesis |
 | Line rate, lowest of 8 streams | at least 99.5% of LANES/64 lines a cycle | 250.0 lines per kcycle (100%) | met | bench `workload`, signoff-5 |
 | Load latency, first R beat to first half-line | at most 11 cycles | 11 | met | bench `latency`, signoff-5 |
-| Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +16.0 ps; top +15.0 ps in the flow on sign-off's extraction (sign-off's whole run on this layout: see below) | slice met, top in the flow | signoff-5, top-pass-4 |
-| Hold, func | no negative slack | slice +1.3 ps (FF); top +4.9 ps in the flow | slice met, top in the flow | signoff-5, top-pass-4 |
-| Setup and hold, shift and capture | no negative slack | slice: setup +1,982 ps, hold +11.9 ps (FF); top: see the `tool:` row for slice inputs | slice met, top open | signoff-5 |
+| Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +16.0 ps; top +30.1 ps (top-pass-5) | met, top not yet in a whole run | signoff-5, top-pass-5-check |
+| Hold, func | no negative slack | slice +1.3 ps (FF); top +8.4 ps (FF, top-pass-5) | met, top not yet in a whole run | signoff-5, top-pass-5-check |
+| Setup and hold, shift and capture | no negative slack | slice: setup +1,982 ps, hold +11.9 ps (FF); top: setup +589 ps, own hold +8.2 ps (FF, top-pass-4), slice inputs in the `tool:` row | slice met, top open on the `tool:` row | signoff-5, top-checks-6, top-pass-5-check |
 | `clk_core` skew across the hierarchy | at most 100 ps | 38.7 ps at SS, 24.1 ps at FF, over 67,559 clock pins | met | `check-flat-timing`, top-pass-4 |
 | Flat timing, every mode and corner | no negative slack | every mode passes at SS and FF: func setup +4.22 ps, hold +1.67 ps; shift hold +11.93 ps, capture hold +9.14 ps (FF) | met | `check-flat-timing`, top-pass-4 |
 | Flow against sign-off, worst 100 endpoints | within 2 ps | slice: register-to-register paths within 0.5 ps; port paths up to 9.0 ps apart (func, SS hold) | open | `correlate-zvc_slice`, signoff-4 and signoff-5 |
@@ -38,13 +39,13 @@ drops. Bench figures are from the testbench at `6d899b1`. Figures from earlier l
 | Hold buffers at each level | under 10% of cell area | slice 2.54%, top 4.49% | met | `check-cells` on the ECO databases |
 | Slice outline | 1.2:1 at 46% utilization, 35,700 to 36,400 um2 | 173.3 x 207.9 um (36,026 um2) | met | floorplan, signoff-5 |
 | Top outline, channels and edge strips | at most 12 um, at most 189,000 um2 | 820.8 x 229.0 um (187,930 um2); channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan` |
-| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.28% on VDD, 0.27% on VSS (58.79 mW); top 1.458% on VDD and 1.266% on VSS (272.5 mW) on the layout of top-pass-3 | slice met, top to renew | signoff-5, top-ir-3 |
-| Static IR drop, shift | as above | slice 0.078% (15.67 mW); top 0.36% on VDD (73.6 mW) on the layout of top-pass-3 | slice met, top to renew | slice-shift-ir-5, top-shift-ir-2 |
+| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.28% on VDD, 0.27% on VSS (58.79 mW); top 1.578% on VDD, 1.265% on VSS (272.6 mW, top-pass-4) | met | signoff-5, top-checks-6 |
+| Static IR drop, shift | as above | slice 0.078% (15.67 mW); top 0.41% on VDD, 0.33% on VSS (73.5 mW, top-pass-4) | met | slice-shift-ir-5, top-shift-ir-6 |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,407 and 21,274 after synthesis (ceilings 72,000 and 42,000) | above estimate | signoff-5, top-whole-1 |
 | No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop` |
 | Scan shift and capture through every chain | simulation on the final netlists, capture against the synthesized netlist | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through, 8 captures a level | met | `check-scan-zvc_slice`, `check-scan-zvc_top` (top-pass-4) |
-| BIST on the final netlists | passes | every gate-simulation run passes at both levels | met | signoff-5, top-gatesim-4 (top-pass-3) |
-| Mutants caught, each level | 26 of 30 and 14 of 20 in control | slice 30 and 18 | met | signoff-5 |
+| BIST on the final netlists | passes | every gate-simulation run passes at both levels (top-pass-4 at the top) | met | signoff-5, top-checks-6 |
+| Mutants caught, each level | 26 of 30 and 14 of 20 in control | slice 30 and 18; top 29 and 19 (top-pass-4) | met | signoff-5, top-checks-6 |
 | Coverage, each level | 90% of lines and branches | 100% of lines and branches at both levels | met | signoff-5, CI |
 
 ## What is closed and what is open
@@ -67,8 +68,9 @@ Closed:
   `runs/signoff.csv`.
 - The top's three misses on top-pass-3 are answered at their causes (`runs/closure_pass_4.rst`):
   the slice's input budgets now take the top's clock tree into account, the test-mode tree is
-  no longer moved by routing, and the flow's timing agrees with sign-off's. On top-pass-4 the
-  flow closes func setup at +15.0 ps and hold at +4.9 ps, and flat timing passes every mode.
+  no longer moved by routing, and the flow's timing agrees with sign-off's. Sign-off reads func
+  setup +11.7 ps and hold +4.0 ps on top-pass-4 and +30.1 ps and +8.4 ps on top-pass-5, and
+  flat timing passes every mode on top-pass-4.
 - Own checks on the final databases of slice-pass-5 and top-pass-4, each seen to fail on a bad
   input: flat timing across the hierarchy, scan shift and capture through every chain of both
   levels' final netlists with capture against the synthesized netlist, the four-state reset
@@ -77,9 +79,15 @@ Closed:
 
 Open, with the misses listed in `signoff/pending`:
 
-- The top is **not signed off**, and top-pass-4 has had no whole run. Its checks are running in two parts on this layout at this commit (runs top-audits-6 and top-checks-6), and their results are not in this README yet. On top-pass-3 its timing audits had not finished in 120 minutes; they need 135 to 180 minutes (`runs/top_audit_time.rst`) and now have 240.
-- Sign-off's hold at the slice inputs in shift and capture at the top (up to -512 ps at SS on
-  top-pass-3) is a `tool:` row: sign-off measures these ports from the ideal edge of a scan
+- The top is **not signed off**: neither top-pass-4 nor top-pass-5 has had a whole run. On
+  top-pass-4 every check but the timing audits ran in one partial run (top-checks-6), which
+  failed crossings (a chain ending on a `clk_cfg` flop at `scan_out[0]`) and electrical
+  (`rst_cfg_n` without a port buffer) and left slack open on the `tool:` row alone; both are
+  fixed in top-pass-5, whose crossings, electrical, structure and placement pass and whose slack
+  is open on the `tool:` row alone (top-pass-5-check). Its timing audits on top-pass-4 (run top-audits-6) were still running at this commit. The rest of sign-off has not run
+  on top-pass-5 (`runs/top_checks_6.rst`).
+- Sign-off's hold at the slice inputs in shift and capture at the top (up to -524 ps at SS on
+  top-pass-5) is a `tool:` row: sign-off measures these ports from the ideal edge of a scan
   clock that reaches only slices. The row covers only hold in those two modes; flat timing
   stands in for it and finds no miss there.
 - The flow's timing differs from sign-off's by more than 2 ps on some port paths (up to 9.0 ps
