@@ -97,6 +97,8 @@ Open, with the misses listed in `signoff/pending`:
   eight hours in all, more than a working session, and are run as its parts.
 - The shift-mode variants have not been run whole on the current layouts; the slice's shift
   IR was renewed (0.078%, run slice-shift-ir-5), the top's is from top-pass-3.
+- CI now runs its steps side by side within the machine's cores; its time in this form (aimed
+  at 20 minutes, against 37.5 before) has not been measured in a whole run yet.
 - Both levels are well above their cell estimates; see the plan.
 - Three mutants that the ports cannot show are listed with the reasoning.
 
