@@ -47,3 +47,13 @@ is not ours to test, and its first-pass run did end.
 
 The measurements ran two sessions at a time beside other jobs, so single figures scatter by 10 to
 30%; the comparisons within one session are the firmer ones.
+
+On top-pass-4 (run top-audits-6, ``--only clocks,sdc,constrained,exceptions``, ``-j 3``, beside
+other runs) the func audit at SS ran from 03:48 to 05:54, 126 minutes, within the new patience.
+The shift audit at SS started only when it had ended, and went through its input ports at the
+same pace, so the three modes' audits one after another need about six hours. The run was
+stopped at that point, before the shift audit ended, and gave no verdict on the four checks.
+Whether sign-off runs them one after another in every run, as it did here, decides whether a
+whole run of the top fits in a working session; the first-pass run top-whole-1 ended all four
+checks at 128 minutes.
+

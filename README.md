@@ -84,8 +84,10 @@ Open, with the misses listed in `signoff/pending`:
   failed crossings (a chain ending on a `clk_cfg` flop at `scan_out[0]`) and electrical
   (`rst_cfg_n` without a port buffer) and left slack open on the `tool:` row alone; both are
   fixed in top-pass-5, whose crossings, electrical, structure and placement pass and whose slack
-  is open on the `tool:` row alone (top-pass-5-check). Its timing audits on top-pass-4 (run top-audits-6) were still running at this commit. The rest of sign-off has not run
-  on top-pass-5 (`runs/top_checks_6.rst`).
+  is open on the `tool:` row alone (top-pass-5-check). Its timing audits on top-pass-4 (run top-audits-6) ran one mode after another: func at SS
+  ended in 126 minutes, and the run was stopped in the shift audit, so they gave no verdict
+  (`runs/top_audit_time.rst`). The rest of sign-off has not run on top-pass-5
+  (`runs/top_checks_6.rst`).
 - Sign-off's hold at the slice inputs in shift and capture at the top (up to -524 ps at SS on
   top-pass-5) is a `tool:` row: sign-off measures these ports from the ideal edge of a scan
   clock that reaches only slices. The row covers only hold in those two modes; flat timing
