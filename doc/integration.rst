@@ -5,7 +5,8 @@ Kuching-ZVC is delivered as one hard block of 820.8 um by 228.96 um in ASAP7: fo
 of the slice in a row, with the table column between the second and the third. These notes
 are for the chip team that places it. Behaviour at the ports and registers is in the
 interface specification, and sizes and budgets are derived in the plan. Layout figures
-below are from the layouts of runs slice-pass-5 and top-pass-4 unless another run is named.
+below are from the layouts of run closing-1, a rebuild from a clean checkout that gave the
+layouts of slice-pass-5 and top-pass-5 again, unless another run is named.
 
 Placement
 ---------
@@ -196,26 +197,28 @@ peak. The slice is allowed 0.5% and the top 1.9%, as derived in the plan, sectio
    * - slice
      - func
      - 0.5
-     - 0.30
-     - signoff-4
+     - 0.280 (VDD), 0.267 (VSS)
+     - closing-1
    * - slice
      - shift
      - 0.5
-     - 0.08
-     - slice-shift-ir
+     - 0.078 (VDD), 0.060 (VSS)
+     - slice-shift-ir-5
    * - top
      - func
      - 1.9
-     - 1.458 (VDD), 1.266 (VSS)
-     - top-ir-3
+     - 1.52 (VDD), 1.37 (VSS)
+     - closing-1
    * - top
      - shift
      - 1.9
-     - 0.359 (VDD), 0.325 (VSS)
-     - top-shift-ir-2
+     - 0.40 (VDD), 0.36 (VSS)
+     - top-shift-ir-7
 
-These figures are from the previous layouts (the slice of signoff-4 and the top of
-top-pass-3). They will be measured again on the layouts of slice-pass-5 and top-pass-4.
+Each figure is sign-off's static drop on the named run's layout; slice-shift-ir-5 ran on the
+slice's layout of closing-1, and top-shift-ir-7 (the shift configuration's power and IR
+checks alone) on the top's. The top's figures count each slice at the power that its
+configuration states, not at its own drop, which comes on top of them.
 
 Clocks
 ------
@@ -250,7 +253,7 @@ the clocks on both of their inputs are stopped.
 
 Insertion delays were measured with ``scripts/clock_insertion.tcl``, run in the router's
 timer once for each level, mode and corner, on the ECO database and the final extraction
-of the layouts of runs slice-pass-5 and top-pass-4. Each clock pin is taken at the arrival
+of the layouts of run closing-1. Each clock pin is taken at the arrival
 of the rising edge, midway between early and late with the 5% derates, less the edge's
 time in the waveform. A slice register is clocked at the arrival at its slice's ``clk``
 pin plus the slice's own delay.
@@ -286,67 +289,67 @@ pin plus the slice's own delay.
      - func
      - ``clk_core``
      - 3,527 registers
-     - 742.3 / 746.8 / 753.3
-     - 406.0 / 411.7 / 417.1
+     - 627.0 / 630.7 / 636.2
+     - 339.9 / 344.1 / 348.8
    * - top
      - func
      - ``clk_core``
      - 8 table banks
-     - 752.7 / 755.8 / 759.3
-     - 413.6 / 415.8 / 418.1
+     - 636.8 / 639.4 / 642.8
+     - 345.2 / 348.2 / 350.4
    * - top
      - func
      - ``clk_core``
      - 4 slice ``clk`` pins
-     - 460.2 / 464.1 / 467.4
-     - 257.5 / 260.9 / 265.5
+     - 342.8 / 349.5 / 353.6
+     - 188.9 / 193.5 / 197.4
    * - top
      - func
      - ``clk_cfg``
      - 77 registers
-     - 292.4 / 295.0 / 296.5
-     - 153.7 / 155.5 / 157.6
+     - 302.4 / 305.3 / 307.1
+     - 156.6 / 160.2 / 163.1
    * - top
      - shift
      - ``scan_clk_top``
      - 3,604 registers
-     - 357.1 / 384.7 / 391.7
-     - 183.0 / 200.9 / 206.7
+     - 363.5 / 372.3 / 378.0
+     - 185.8 / 195.6 / 200.6
    * - top
      - shift
      - ``scan_clk_top``
      - 8 table banks
-     - 391.2 / 394.2 / 397.7
-     - 203.2 / 205.4 / 207.6
+     - 378.6 / 381.2 / 384.6
+     - 196.9 / 199.9 / 202.1
    * - top
      - shift
      - ``scan_clk_s0``
      - ``u_slice0/clk``
-     - 272.8
-     - 140.6
+     - 276.3
+     - 144.5
    * - top
      - shift
      - ``scan_clk_s1``
      - ``u_slice1/clk``
-     - 140.6
-     - 75.4
+     - 143.6
+     - 79.8
    * - top
      - shift
      - ``scan_clk_s2``
      - ``u_slice2/clk``
-     - 184.5
-     - 94.7
+     - 192.9
+     - 98.8
    * - top
      - shift
      - ``scan_clk_s3``
      - ``u_slice3/clk``
-     - 343.8
-     - 178.2
+     - 325.0
+     - 166.6
 
 The slice has one clock port and one tree, so its shift figures are those of func. Its
 SRAMs hang on the register tree and are clocked a little after its registers. At the top in
-func, a slice register sees ``clk_core`` on average 464.1 + 321.7 = 785.8 ps after the port
-at SS, against 746.8 ps at the top's own registers, and 427.0 against 411.7 ps at FF. In
+func, a slice register sees ``clk_core`` on average 349.5 + 321.7 = 671.2 ps after the port
+at SS, against 630.7 ps at the top's own registers, and 359.6 against 344.1 ps at FF. In
 shift each slice's delay adds to the arrival at its ``clk`` pin in the same way.
 
 Resets
@@ -513,11 +516,11 @@ corners loaded every view takes the slow clock-to-output. ``make check-handoff``
 every view back once: the abstract against each timing view (pin names and directions),
 each timing view alone in the timer, the GDS outline against the abstract, each SPEF on the
 netlist with every net that has a wire annotated, and each mode's SDC on the netlist.
-On the slice's views of slice-pass-5 every read-back passed but that of the SPEF files.
-There, 14 input ports that drive nothing inside the slice (``axi_bid``, ``cfg_base[6:0]``
-and ``npu_st_last``) carry no parasitics, and the check counts them as missed nets. The
-top's views of top-pass-4 have not been read back, because its hand-off folder then still
-held the GDS, netlist and SPEF of top-pass-3.
+In run closing-1, ``make handoff`` and ``make check-handoff`` from a clean checkout wrote
+every view of both levels and read each back, 52 checks in all, with no failure. Nets with
+no wire have nothing to annotate and are counted apart: in the slice, 2 outputs without a net
+and 17 nets without a load, among them the input ports that drive nothing inside it
+(``axi_bid``, ``cfg_base[6:0]`` and ``npu_st_last``); at the top, 2 nets without a load.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
