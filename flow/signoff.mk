@@ -6,7 +6,10 @@
 # not list. The parts are targets of their own, since the whole takes longer than a working day:
 # signoff-zvc_slice, signoff-zvc_top and signoff-own, run in that order.
 SIGNOFF_DIR ?= build/signoff
-SIGNOFF_JOBS ?= 4
+# The top's timing audit takes about two hours in each of its three modes, and only with enough
+# jobs does sign-off run the three side by side: at -j 3 they ran one after another, at -j 12
+# the whole run took 139 minutes (run records "Time of the top's timing audit", closing-1).
+SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := $(SIGNOFF_DIR)/own
 SIGNOFF_LEVEL_RUNS_zvc_slice := zvc_slice zvc_slice_shift

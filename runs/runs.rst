@@ -372,6 +372,50 @@ wires; the others are sign-off's.
      - 
      - 
      - Timing correlation before and after (``timing_correlation.rst``)
+   * - closing-1 (flow)
+     - both
+     - ``957242c``, clean clone of ``ac2b7ae``
+     - GDS and hand-off views of both levels, 10.2 and 10.4 minutes
+     - slice +16.1, top +17.2
+     - 0
+     - slice +1.8 ps, top +9.1 ps
+     - slice 2, top 1 track; no router violation
+     -
+     - 36,026 and 187,930 die
+     - The layouts of slice-pass-5 and top-pass-5 again (``closing_1.rst``)
+   * - closing-1 (slice)
+     - slice
+     - layout of closing-1
+     - whole sign-off, func, 75 minutes at ``-j 8``
+     - +16.0
+     - 0
+     - +1.3 ps (func, FF)
+     - 0
+     - 0
+     - 36,026 die
+     - SIGNOFF PASS (``closing_1.rst``)
+   * - closing-1 (top)
+     - top
+     - layout of closing-1 (top-pass-5)
+     - whole sign-off, func, 139 minutes at ``-j 12``
+     - +30.1
+     - 0
+     - +8.4 ps (func); slice inputs in the ``tool:`` row
+     - 0
+     - 0
+     - 187,930 die
+     - SIGNOFF OPEN on the ``tool:`` row alone; audits pass (``closing_1.rst``)
+   * - top-shift-ir-7
+     - top
+     - layout of closing-1 (top-pass-5)
+     - sign-off, power and IR in shift, 21 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - 73.5 mW, 0.40% on VDD, 0.36% on VSS
 
 IR maps
 -------
@@ -379,6 +423,6 @@ IR maps
 ``ir_slice_func.png``, ``ir_slice_shift.png``, ``ir_top_func.png`` and ``ir_top_shift.png`` show
 the static drop on VDD and VSS in mV that sign-off's IR step wrote, with the top's bump feeds or
 the slice's M6 pins and the worst point marked. ``make ir-maps`` draws them (``scripts/ir_map.py``)
-from the sign-off run folders of signoff-5 (slice, func), slice-shift-ir-5, top-checks-6 and
-top-shift-ir-6, which the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
+from the sign-off run folders of closing-1 (slice and top, func), slice-shift-ir-5 and
+top-shift-ir-7, which the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
 ``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. Each title gives its run.

@@ -57,3 +57,8 @@ Whether sign-off runs them one after another in every run, as it did here, decid
 whole run of the top fits in a working session; the first-pass run top-whole-1 ended all four
 checks at 128 minutes.
 
+In the whole run of closing-1 (``-j 12``, top-pass-5), sign-off started the three modes'
+audits side by side: shift and capture ran from about 07:57 to 09:30 and 09:32, func from
+about 08:05 to 10:10, and all four checks passed. The whole run took 139 minutes. At
+``-j 3`` (top-audits-6) they had run one after another, at ``-j 12`` side by side, so a whole
+run of the top fits in a working session at the higher thread count.

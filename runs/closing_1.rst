@@ -1,0 +1,103 @@
+Closing run 1: make signoff from a clean clone
+=============================================
+
+Run closing-1 is ``make signoff`` in its parts, from a clean clone of ``ac2b7ae`` with an empty
+build folder, threads pinned (``PNR_THREADS`` = 4). Each part was started by hand in the order
+that ``make signoff`` gives, and each is timed below. The parts that did not run in this
+session are listed at the end.
+
+Flow and hand-off views
+-----------------------
+
+``make -j 2 zvc_slice-gds zvc_slice-handoff zvc_top-gds`` rebuilt both levels from the RTL to
+GDS with their ECO stages in 10.2 minutes. The ECO stages read +16.1 ps setup and +1.8 ps hold
+for the slice and +17.2 ps and +9.1 ps for the top, the figures of slice-pass-5 and top-pass-5:
+the layouts are those two. ``make handoff check-handoff`` then wrote every hand-off view of both
+levels and read each back in 10.4 minutes (52 checks, ``HANDOFF PASS`` for both levels).
+
+Slice, func (``make signoff-zvc_slice``, first configuration)
+-------------------------------------------------------------
+
+``signoff run signoff/zvc_slice.toml -j 8``, started 06:30, SIGNOFF PASS in 75 minutes: 28
+checks passed, and lock, frozen, antenna, rebuilt, levels and faults had nothing to judge (the
+clone has no lock folder beside it, so the lock was not compared in this run). Its figures equal
+those of signoff-5 on the same layout::
+
+    SIGNOFF PASS zvc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    setup func SS +15.988 ps, hold func FF +1.337 ps; shift and capture: setup +1,982 ps, hold +11.9 ps (FF)
+    port registers from their mean arrival 8.8 ps; clk_core skew 17.6 ps
+    IR 0.280% on VDD (1.77 mV); power 58.79 mW on the workload at SS
+    mutants 100% (control 90%); coverage 100% of lines and branches
+
+The timing audits behind clocks, sdc, constrained and exceptions ran as one session for each
+mode at SS, the three side by side, from about 07:00 to 07:42; the last checks to end were
+these, power and ir (76 minutes after the start).
+
+Top, func (``make signoff-zvc_top``, first configuration)
+---------------------------------------------------------
+
+``signoff run signoff/zvc_top.toml -j 12 --record``, started 07:50 once the slice's run had
+ended, SIGNOFF OPEN in 139 minutes: 27 checks passed, and slack is open on the ``tool:`` row
+alone. The levels check read the slice's PASS of this run. The timing audits ran as one
+session for each mode at SS, the three side by side: shift and capture from about 07:57 to
+09:30 and 09:32, func from about 08:05 to 10:10. They passed (clocks, sdc, constrained and exceptions), the
+first audit result on the final layout. Its figures are recorded in ``runs/signoff.csv``::
+
+    SIGNOFF OPEN zvc_top (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    slack setup/func/SS pass 0.030077 ns, axi2_rdata[197] to u_slice2/axi_rdata[197]
+    slack hold/func/FF pass 0.008378 ns, scan_in[2] to u_table.g_bank[0].u_pipe.ram_wdata_q[7]$_SDFFE_PP0P_/SI
+    slack hold/shift/SS fail -0.5238 ns, axi3_awready to u_slice3/axi_awready; 4308 of 12363 endpoints miss [open: tool: ...]
+    slack hold/capture/SS fail -0.5238 ns, 4312 of 12112 endpoints miss [open: tool: ...]
+    clocks port_skew/func/SS/clk_core pass 0.0039 ns (at most 0.04165), 0 of 16 port registers over
+    clocks port_skew/func/SS/clk_cfg pass 0.0029 ns (at most 0.5), 0 of 74 port registers over
+    clocks port_skew/shift/FF/scan_clk_top pass 0.0093 ns (at most 0.2), 0 of 91 port registers over
+    ir drop/VDD pass 1.5238 % (at most 1.9), 9.6 mV; drop/VSS 1.3711 %, 8.64 mV
+    power total pass 272.8 mW on the run test=workload, mode func, corner SS
+    mutants 29 of 30 caught, control 19 of 20
+    levels zvc_slice pass: build/signoff/zvc_slice/report.json says PASS
+
+Outside the slice inputs, the top's own registers hold +10.1 ps in shift and +8.5 ps in
+capture at FF, and test-mode setup is +589 ps (the output ``reg_ack``). The six open items are
+hold in shift and capture at TT, SS and FF, each at the slice inputs, which the ``tool:`` row
+covers; flat timing stands in for them and finds no miss at any slice input (below).
+
+Own checks on the final databases
+---------------------------------
+
+Before the sign-off runs ended, the own checks of ``signoff-own`` but the two correlations ran
+on the same databases (``make signoff-own`` with the list narrowed, 80 minutes, most of it the
+top's scan simulation). All ten passed:
+
+- ``check-flat-timing``: every mode and corner passes. func SS setup +5.81 ps (an NPU output
+  of ``u_slice3``), func FF hold +5.47 ps, shift FF hold +10.16 ps, capture FF hold +9.43 ps;
+  ``clk_core`` spread across the hierarchy 39.7 ps at SS and 24.7 ps at FF over 67,559 clock pins.
+- ``check-scan-zvc_slice``: 8 chains, 16,002 flops, 8 captures against the synthesized netlist.
+- ``check-scan-zvc_top``: 40 chains, 67,612 flops with the slices as netlists, 8 captures of
+  each of the five levels against the synthesized netlist.
+- ``check-xprop``: 3,063 core cycles, no control output unknown.
+- ``check-cells``: slice SLVT 6.3%, hold cells 2.54% of the cell area; top SLVT 10.8%, hold
+  cells 5.27%.
+- ``check-floorplan``, ``check-top-floorplan`` (channels 10.31 to 10.82 um, strips 10.26 and
+  10.80 um), ``check-bump-sources`` (116 VDD and 111 VSS feed points) and
+  ``check-scan-description`` (both levels read back and traced).
+
+CI
+--
+
+``.ci/run`` in another clean clone of ``ac2b7ae``, with an empty ``HOME`` and a bare
+environment, ran its eight steps side by side, all passed, the last (the top's bench, coverage
+and mutants) 1,146 s after the start: about 19.5 minutes, against 37.5 before. The flow of
+closing-1 ran beside it for its first ten minutes. The shell that wrapped ``.ci/run`` was
+stopped by hand 23 s in, after ``make ci`` had started, so the script's own exit status is not
+on record; ``make ci`` went on and every step printed its pass.
+
+Parts not yet run
+-----------------
+
+- The shift configuration of the slice (``zvc_slice_shift``) was started whole at 10:13, after
+  the top's run; its result is added here when it ends.
+- The shift configuration of the top (``zvc_top_shift``) has not run whole on this layout. Its
+  power and IR checks ran alone on it (run top-shift-ir-7, 21 minutes: 73.5 mW, 0.40% on VDD
+  and 0.36% on VSS).
+- ``signoff-own`` with the two correlations and its summary line over all four runs was
+  started at 09:01, before the top's run ended; its result is added here when it ends.
