@@ -151,10 +151,10 @@ after the scan swap, the clock tree, taps and every repair.
      - slice-pass-5
    * - Slice
      - placed and repaired
-     - 70,874
+     - 71,428
      -
-     - 10,915
-     - signoff-4
+     - 10,989
+     - closing-1
    * - Top
      - first synthesis
      - 22,058
@@ -169,10 +169,10 @@ after the scan swap, the clock tree, taps and every repair.
      - top-pass-4
    * - Top
      - placed and repaired
-     - 35,873
+     - 38,558
      -
-     - 4,141
-     - top-whole-1
+     - 4,369
+     - closing-1
 
 Registers take the largest share of the cell area at both levels, 4,666 of 8,809 um2 in the
 slice and 1,051 of 2,780 um2 at the top. The slice's registers are spread over its units as
@@ -235,7 +235,7 @@ ROB macros add 4 x 33.25 x 46.8 = 6,224.4 um2. At 46% the core needs
 (9,975.5 + 6,224.4) / 0.46 = 35,217 um2. With a margin of 1.08 um on each side and a die
 1.2 times as tall as it is wide, rounded to the sites and rows, the die is 173.286 um by
 207.9 um (36,026 um2) and its core 171.126 um by 205.74 um (35,207 um2). After placement
-and repair sign-off counts 10,915 um2 of cells and 48.95% utilization (signoff-4).
+and repair sign-off counts 10,989 um2 of cells and 49.16% utilization (closing-1).
 
 Top outline
 ~~~~~~~~~~~
@@ -247,8 +247,8 @@ leaves them between 10.26 and 10.82 um. The table column holds two stacks of fou
 ``fakeram_256x64`` (16.72 um wide, each with a 1 um halo) and, between the stacks, the
 top's own cells at 50% over the slice's height. In top-pass-4 these are 3,042.5 um2, which
 take 29.3 um, so the column is 64.8 um wide. The die is 820.8 um by 228.96 um
-(187,930 um2). After placement and repair sign-off counts 4,141 um2 of the top's own cells
-(top-whole-1).
+(187,930 um2). After placement and repair sign-off counts 4,369 um2 of the top's own cells
+(closing-1).
 
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
