@@ -20,7 +20,8 @@ Slice, func (``make signoff-zvc_slice``, first configuration)
 
 ``signoff run signoff/zvc_slice.toml -j 8``, started 06:30, SIGNOFF PASS in 75 minutes: 28
 checks passed, and lock, frozen, antenna, rebuilt, levels and faults had nothing to judge (the
-clone has no lock folder beside it, so the lock was not compared in this run). Its figures equal
+clone has no lock folder beside it, so the lock was not compared in this run; ``signoff lock``
+in the working checkout, whose locked files are those of ``ac2b7ae``, read LOCK PASS). Its figures equal
 those of signoff-5 on the same layout::
 
     SIGNOFF PASS zvc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
@@ -84,12 +85,13 @@ top's scan simulation). All ten passed:
 CI
 --
 
-``.ci/run`` in another clean clone of ``ac2b7ae``, with an empty ``HOME`` and a bare
-environment, ran its eight steps side by side, all passed, the last (the top's bench, coverage
-and mutants) 1,146 s after the start: about 19.5 minutes, against 37.5 before. The flow of
-closing-1 ran beside it for its first ten minutes. The shell that wrapped ``.ci/run`` was
-stopped by hand 23 s in, after ``make ci`` had started, so the script's own exit status is not
-on record; ``make ci`` went on and every step printed its pass.
+``.ci/run`` in a clean clone of ``3086535``, with an empty ``HOME`` and a bare environment, ran
+its eight steps side by side and exited 0 after 1,182 s (19.7 minutes, against 37.5 before),
+with the slice's shift sign-off running beside it at 8 jobs. The longest step was the top's
+bench, coverage and mutants (1,182 s), then the slice's (924 s) and the slice's early sign-off
+(750 s). An earlier clone of ``ac2b7ae`` gave the same steps within 2% (last step at 1,146 s),
+with the flow of closing-1 beside it for its first ten minutes; its wrapping shell was stopped
+by hand, so that run's exit status is not on record.
 
 Parts not yet run
 -----------------

@@ -78,8 +78,9 @@ Closed:
   raised bank), the bump feed points and the scan chain descriptions.
 - Port registers sit near their mean clock arrival at the top's final layout: 3.9 ps from it
   for `clk_core` (limit 41.65 ps), 2.9 ps for `clk_cfg` and 9.3 ps for `scan_clk_top` (closing-1).
-- CI runs its eight steps side by side and took about 19.5 minutes in a clean clone (against
-  37.5 before), all passing; see `runs/closing_1.rst` for how it was timed.
+- CI runs its eight steps side by side: `.ci/run` in a clean clone of `3086535` with an empty
+  `HOME` exited 0 after 19.7 minutes (against 37.5 before), beside a sign-off run
+  (`runs/closing_1.rst`).
 
 Open, with the misses listed in `signoff/pending`:
 
