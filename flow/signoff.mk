@@ -3,13 +3,15 @@
 # configuration of each level, the slice before the top so that the top's levels check reads the
 # slice's result on the same GDS and RTL, and then runs the project's own checks on the final
 # databases. It ends with one line for each item and fails on any miss that the pending files do
-# not list. The parts are targets of their own, since the whole takes longer than a working day:
-# signoff-zvc_slice, signoff-zvc_top and signoff-own, run in that order.
+# not list. The parts are targets of their own, since the whole takes about nine hours, more than
+# a working session: signoff-zvc_slice, signoff-zvc_top and signoff-own, run in that order.
 SIGNOFF_DIR ?= build/signoff
 # The top's timing audit takes about two hours in each of its three modes, and only with enough
 # jobs does sign-off run the three side by side: at -j 3 they ran one after another, at -j 12
 # the whole run took 139 minutes (run records "Time of the top's timing audit", closing-1).
 SIGNOFF_JOBS ?= 12
+# A configuration's first whole run has no row in runs/signoff.csv to compare its figures with,
+# and fails the record check: give it SIGNOFF_FLAGS=--record and commit the file (closing-1).
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN := $(SIGNOFF_DIR)/own
 SIGNOFF_LEVEL_RUNS_zvc_slice := zvc_slice zvc_slice_shift

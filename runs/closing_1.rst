@@ -93,13 +93,37 @@ bench, coverage and mutants (1,182 s), then the slice's (924 s) and the slice's 
 with the flow of closing-1 beside it for its first ten minutes; its wrapping shell was stopped
 by hand, so that run's exit status is not on record.
 
+Slice, shift (``make signoff-zvc_slice``, second configuration)
+---------------------------------------------------------------
+
+``signoff run signoff/zvc_slice_shift.toml -j 8``, started 10:11 after the top's run, ended in
+68 minutes with SIGNOFF FAIL on the record check alone: 27 checks passed, and ``record``
+stopped with "runs/signoff.csv has no row for zvc_slice_shift: run once with --record, and
+commit it", since this configuration had never run whole. Power and IR in shift match
+slice-shift-ir-5 on the same layout::
+
+    SIGNOFF FAIL zvc_slice_shift (not signed off): 27 passed; failed: record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    power total pass 15.67 mW on the run test=shift +period_ns=4.0, mode shift, corner SS
+    ir drop/VDD pass 0.077778 % (at most 0.5), 0.49 mV; drop/VSS 0.059524 %, 0.375 mV
+
+The run was started again at 11:27 with ``--record`` and 12 jobs, so that it writes the
+configuration's row; a first whole run of the top's shift configuration needs the same flag.
+
+Own checks and the summary (``make signoff-own``)
+-------------------------------------------------
+
+``make signoff-own`` ran from 09:01 to 10:07 (66 minutes), beside the top's run. Its ten own
+checks passed as above, and both correlations failed on port paths, which the pending row
+``correlate-*`` lists (slice: 70 of the worst 100 hold endpoints in func at SS over 2 ps, up to
+9.0 ps; top: func setup at SS 2.07 to 2.08 ps on all 100, ``reg_ack`` 49.8 ps in shift and
+capture). Its summary line read SIGNOFF SUMMARY FAIL, because only the slice's func report
+existed when it ran; it is run again over the finished runs below.
+
 Parts not yet run
 -----------------
 
-- The shift configuration of the slice (``zvc_slice_shift``) was started whole at 10:13, after
-  the top's run; its result is added here when it ends.
 - The shift configuration of the top (``zvc_top_shift``) has not run whole on this layout. Its
   power and IR checks ran alone on it (run top-shift-ir-7, 21 minutes: 73.5 mW, 0.40% on VDD
   and 0.36% on VSS).
-- ``signoff-own`` with the two correlations and its summary line over all four runs was
-  started at 09:01, before the top's run ended; its result is added here when it ends.
+- ``make signoff`` has therefore not yet run whole in one session, and release 1.0 is not
+  declared.

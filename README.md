@@ -89,10 +89,12 @@ Open, with the misses listed in `signoff/pending`:
   from the ideal edge of a scan clock that reaches only slices. It was tried again in
   closing-1 with the same result. The row covers only hold in those two modes; flat timing
   stands in for it and finds no miss there.
-- `make signoff` has run from a clean checkout in parts within one session (`runs/closing_1.rst`),
-  but not yet whole: the top's shift configuration has not run whole on this layout (its
-  power and IR checks passed alone, run top-shift-ir-7), and the slice's was run after the
-  top's. Until it has, release 1.0 is not declared.
+- `make signoff` has run from a clean checkout in parts within one session
+  (`runs/closing_1.rst`), but not yet whole. The slice's shift configuration passed 27 checks
+  and failed only its record check, having no row in `runs/signoff.csv` before its first whole
+  run; it runs again with `--record`. The top's shift configuration has not run whole on this
+  layout (its power and IR checks passed alone, run top-shift-ir-7). Until both have, release
+  1.0 is not declared.
 - The flow's timing differs from sign-off's by more than 2 ps on port paths (up to 9.0 ps on
   the slice's AXI4 ready inputs, 2.08 ps at the top's slice inputs, 49.8 ps on `reg_ack` in
   the test modes), because each counts from a different register at the mean clock arrival;
@@ -122,7 +124,9 @@ The flow repeats exactly at a fixed thread count (`PNR_THREADS`, 4 by default).
   parts are `signoff-zvc_slice`, `signoff-zvc_top` and `signoff-own`. Sign-off runs with
   `SIGNOFF_JOBS` = 12 jobs, so that the top's three timing audits run side by side. In
   closing-1 the slice's func run took 75 minutes at 8 jobs and the top's 139 at 12; with the
-  two shift configurations and the own checks the whole comes to an estimated nine hours.
+  two shift configurations and the own checks the whole comes to an estimated nine hours. A
+  configuration's first whole run has no row in `runs/signoff.csv` to compare with: give it
+  `SIGNOFF_FLAGS=--record` and commit the file.
 - `make ci` is the test command, which `.ci/run` calls: the bench, coverage and mutants of
   both levels, the slice's flow through placement, the floorplan check, equivalence of the
   placed slice, and the early sign-off of both levels, run side by side.
