@@ -64,8 +64,9 @@ Closed:
   `check-handoff`. The flow extracts its wires as sign-off does and times them with sign-off's
   constraints (`runs/timing_correlation.rst`). From a clean checkout the flow rebuilds both
   levels in 10 minutes and the views in 10 more, with the same figures (run closing-1).
-- **The slice is signed off**: its whole sign-off in run closing-1, from a clean checkout,
-  reads SIGNOFF PASS with 28 checks passed (75 minutes), as signoff-5 did on the same layout.
+- **The slice is signed off in its func configuration**: its whole sign-off in run
+  closing-1, from a clean checkout, reads SIGNOFF PASS with 28 checks passed (75 minutes), as
+  signoff-5 did on the same layout. Its shift configuration is under Open below.
 - **The top reads SIGNOFF OPEN on the narrowed `tool:` row alone** (run closing-1, 139
   minutes): 27 checks passed, the timing audits among them, the levels check read the slice's
   PASS of the same run, and only hold in shift and capture at the slice inputs is open. The
