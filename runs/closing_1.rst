@@ -106,8 +106,12 @@ slice-shift-ir-5 on the same layout::
     power total pass 15.67 mW on the run test=shift +period_ns=4.0, mode shift, corner SS
     ir drop/VDD pass 0.077778 % (at most 0.5), 0.49 mV; drop/VSS 0.059524 %, 0.375 mV
 
-The run was started again at 11:25 with ``--record`` and 12 jobs, so that it writes the
-configuration's row; a first whole run of the top's shift configuration needs the same flag.
+Started again at 11:25 with ``--record`` and 12 jobs, the run read SIGNOFF PASS in 63
+minutes (27 passed; record wrote the configuration's 17 figures to ``runs/signoff.csv`` and
+had nothing to compare). A first whole run of the top's shift configuration needs the same
+flag::
+
+    SIGNOFF PASS zvc_slice_shift: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Own checks and the summary (``make signoff-own``)
 -------------------------------------------------
@@ -117,17 +121,19 @@ checks passed as above, and both correlations failed on port paths, which the pe
 ``correlate-*`` lists (slice: 70 of the worst 100 hold endpoints in func at SS over 2 ps, up to
 9.0 ps; top: func setup at SS 2.07 to 2.08 ps on all 100, ``reg_ack`` 49.8 ps in shift and
 capture). Its summary line read SIGNOFF SUMMARY FAIL, because only the slice's func report
-existed when it ran. Run again by hand at 11:28 over the finished runs (the slice's shift run
-without its record row), it read::
+existed when it ran. Run again by hand at 12:31 over the finished runs, it read::
 
     zvc_slice                    PASS     0 items not passed
-    zvc_slice_shift              FAIL     1 items not passed: record:run
+    zvc_slice_shift              PASS     0 items not passed
     zvc_top                      OPEN     6 items not passed: slack:hold/shift/SS, slack:hold/shift/TT, slack:hold/shift/FF, slack:hold/capture/SS, slack:hold/capture/TT, slack:hold/capture/FF
     zvc_top_shift                MISSING  no report.json in build/signoff/zvc_top_shift
     check-flat-timing ... check-scan-description   PASS (ten checks)
     correlate-zvc_slice          PENDING  exit status 2
     correlate-zvc_top            PENDING  exit status 2
-    SIGNOFF SUMMARY FAIL: zvc_slice_shift, zvc_top_shift
+    SIGNOFF SUMMARY FAIL: zvc_top_shift
+
+At 11:28, with the slice's shift run still without its record row, it had also named
+``zvc_slice_shift``.
 
 Parts not yet run
 -----------------

@@ -416,6 +416,17 @@ wires; the others are sign-off's.
      - 0
      - 36,026 die
      - SIGNOFF FAIL on record alone (no row yet); 15.67 mW, 0.078% IR (``closing_1.rst``)
+   * - closing-1 (slice shift, recorded)
+     - slice
+     - layout of closing-1
+     - whole sign-off, shift configuration, ``--record``, 63 minutes at ``-j 12``
+     - +16.0
+     - 0
+     - +1.3 ps (func, FF)
+     - 0
+     - 0
+     - 36,026 die
+     - SIGNOFF PASS; 15.67 mW, 0.078% IR (``closing_1.rst``)
    * - top-shift-ir-7
      - top
      - layout of closing-1 (top-pass-5)

@@ -64,9 +64,10 @@ Closed:
   `check-handoff`. The flow extracts its wires as sign-off does and times them with sign-off's
   constraints (`runs/timing_correlation.rst`). From a clean checkout the flow rebuilds both
   levels in 10 minutes and the views in 10 more, with the same figures (run closing-1).
-- **The slice is signed off in its func configuration**: its whole sign-off in run
-  closing-1, from a clean checkout, reads SIGNOFF PASS with 28 checks passed (75 minutes), as
-  signoff-5 did on the same layout. Its shift configuration is under Open below.
+- **The slice is signed off**: in run closing-1, from a clean checkout, its func
+  configuration reads SIGNOFF PASS with 28 checks passed (75 minutes), as signoff-5 did on the
+  same layout, and its shift configuration SIGNOFF PASS with 27 (63 minutes, its first whole
+  run, recorded with `--record` after a first try that lacked its record row).
 - **The top reads SIGNOFF OPEN on the narrowed `tool:` row alone** (run closing-1, 139
   minutes): 27 checks passed, the timing audits among them, the levels check read the slice's
   PASS of the same run, and only hold in shift and capture at the slice inputs is open. The
@@ -91,11 +92,10 @@ Open, with the misses listed in `signoff/pending`:
   closing-1 with the same result. The row covers only hold in those two modes; flat timing
   stands in for it and finds no miss there.
 - `make signoff` has run from a clean checkout in parts within one session
-  (`runs/closing_1.rst`), but not yet whole. The slice's shift configuration passed 27 checks
-  and failed only its record check, having no row in `runs/signoff.csv` before its first whole
-  run; it runs again with `--record`. The top's shift configuration has not run whole on this
-  layout (its power and IR checks passed alone, run top-shift-ir-7). Until both have, release
-  1.0 is not declared.
+  (`runs/closing_1.rst`), but not yet whole: three of its four sign-off runs ended. The top's
+  shift configuration has not run whole on this layout (its power and IR checks passed alone,
+  run top-shift-ir-7), so the summary line reads FAIL on it. Until it has, release 1.0 is not
+  declared.
 - The flow's timing differs from sign-off's by more than 2 ps on port paths (up to 9.0 ps on
   the slice's AXI4 ready inputs, 2.08 ps at the top's slice inputs, 49.8 ps on `reg_ack` in
   the test modes), because each counts from a different register at the mean clock arrival;
