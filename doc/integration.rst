@@ -203,7 +203,7 @@ peak. The slice is allowed 0.5% and the top 1.9%, as derived in the plan, sectio
      - shift
      - 0.5
      - 0.078 (VDD), 0.060 (VSS)
-     - slice-shift-ir-5
+     - closing-1
    * - top
      - func
      - 1.9
@@ -215,9 +215,8 @@ peak. The slice is allowed 0.5% and the top 1.9%, as derived in the plan, sectio
      - 0.40 (VDD), 0.36 (VSS)
      - top-shift-ir-7
 
-Each figure is sign-off's static drop on the named run's layout; slice-shift-ir-5 ran on the
-slice's layout of closing-1, and top-shift-ir-7 (the shift configuration's power and IR
-checks alone) on the top's. The top's figures count each slice at the power that its
+Each figure is sign-off's static drop on the named run's layout; top-shift-ir-7 (the top's
+shift configuration, its power and IR checks alone) ran on the top's layout of closing-1. The top's figures count each slice at the power that its
 configuration states, not at its own drop, which comes on top of them.
 
 Clocks

@@ -445,6 +445,6 @@ IR maps
 ``ir_slice_func.png``, ``ir_slice_shift.png``, ``ir_top_func.png`` and ``ir_top_shift.png`` show
 the static drop on VDD and VSS in mV that sign-off's IR step wrote, with the top's bump feeds or
 the slice's M6 pins and the worst point marked. ``make ir-maps`` draws them (``scripts/ir_map.py``)
-from the sign-off run folders of closing-1 (slice and top, func), slice-shift-ir-5 and
+from the sign-off run folders of closing-1 (slice in func and shift, top in func) and
 top-shift-ir-7, which the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
 ``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. Each title gives its run.

@@ -40,7 +40,7 @@ closing-1.
 | Slice outline | 1.2:1 at 46% utilization, 35,700 to 36,400 um2 | 173.3 x 207.9 um (36,026 um2) | met | closing-1 |
 | Top outline, channels and edge strips | at most 12 um, at most 189,000 um2 | 820.8 x 229.0 um (187,930 um2); channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan`, closing-1 |
 | Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.28% on VDD, 0.27% on VSS (58.79 mW); top 1.52% on VDD, 1.37% on VSS (272.8 mW) | met | closing-1 |
-| Static IR drop, shift | as above | slice 0.078% on VDD, 0.060% on VSS (15.67 mW); top 0.40% on VDD, 0.36% on VSS (73.5 mW) | met | slice-shift-ir-5, top-shift-ir-7 (layouts of closing-1) |
+| Static IR drop, shift | as above | slice 0.078% on VDD, 0.060% on VSS (15.67 mW); top 0.40% on VDD, 0.36% on VSS (73.5 mW) | met | closing-1 (slice), top-shift-ir-7 (top, layout of closing-1) |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,407 and 21,417 after synthesis (ceilings 72,000 and 42,000) | above estimate | closing-1 |
 | No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop`, closing-1 |
 | Scan shift and capture through every chain | simulation on the final netlists, capture against the synthesized netlist | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through, 8 captures of each of the five levels | met | `check-scan-zvc_slice`, `check-scan-zvc_top`, closing-1 |
