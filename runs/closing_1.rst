@@ -135,11 +135,28 @@ existed when it ran. Run again by hand at 12:31 over the finished runs, it read:
 At 11:28, with the slice's shift run still without its record row, it had also named
 ``zvc_slice_shift``.
 
-Parts not yet run
------------------
+Top, shift (``make signoff-zvc_top``, second configuration)
+------------------------------------------------------------
 
-- The shift configuration of the top (``zvc_top_shift``) has not run whole on this layout. Its
-  power and IR checks ran alone on it (run top-shift-ir-7, 21 minutes: 73.5 mW, 0.40% on VDD
-  and 0.36% on VSS).
-- ``make signoff`` has therefore not yet run whole in one session, and release 1.0 is not
-  declared.
+``signoff run signoff/zvc_top_shift.toml -j 12 --record``, started at 12:52 in the following
+session in the same clone and build folder, after the slice's runs above, ended in 154 minutes
+with SIGNOFF FAIL on slack: 27 checks passed, among them the timing audits of all three modes,
+DRC, LVS and the levels check, which read the slice's shift PASS. The six failing slack items
+are those of the ``tool:`` row, the same endpoints and figures as the func configuration's, but
+``signoff/pending`` listed them only under the configuration name ``zvc_top``, so no row covered
+them here. Record wrote the configuration's 17 figures to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL zvc_top_shift (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    slack hold/shift/SS fail -0.5238 ns, axi3_awready to u_slice3/axi_awready; 4308 of 12363 endpoints miss
+    slack hold/capture/SS fail -0.5238 ns; 4312 of 12112 endpoints miss (TT and FF alike, -0.36556 and -0.27627 ns)
+    power total pass 73.48 mW on the run test=shift +period_ns=4.0, mode shift, corner SS
+    ir drop/VDD pass 0.39841 % (at most 1.9), 2.51 mV; drop/VSS 0.35524 %, 2.24 mV
+    clocks port_skew/shift/FF/scan_clk_top pass 0.0092772 ns (at most 0.2), 0 of 91 port registers over
+    mutants 29 of 30 caught, control 19 of 20
+    levels zvc_slice pass: build/signoff/zvc_slice_shift/report.json says PASS
+
+The rows ``zvc_top_shift:slack:hold/shift/*`` and ``zvc_top_shift:slack:hold/capture/*`` now
+list these items with the same ``tool:`` reason, and the run was started again at 15:30 on the
+same layout, without ``--record``. ``runs/ir_top_shift.png`` is drawn from the first run.
+
+The second run had not ended at this commit.

@@ -141,3 +141,48 @@ than sign-off's. ``reg_ack``, an output timed from ``clk_cfg`` in the test modes
 pessimistic in the flow for the same reason. Both stay in the pending row; the ECO stage's 15 ps
 margin covers the first.
 
+Second look, on the layouts of closing-1
+----------------------------------------
+
+The explanation above, that the flow and sign-off count port delays from different registers at
+the mean clock arrival, did not survive a direct test. Each mode and corner of the closing-1
+layouts was timed again in the flow's timer, one corner a session as in ``correlate-LEVEL``, but
+with the constraints that sign-off wrote out for that mode and corner (``effective.sdc`` in the
+run's ``timing`` folder, read in sign-off's units), so that both timers count from the same
+registers. The differences stayed: the slice's func hold at SS still read 70 of 100 endpoints
+over 2 ps (worst -8.83 ps, ``u_write_queue.data_valid``), and the top's func setup at SS still
+read +2.15 ps on all 100. The worst paths were then reported in full by the flow's timer and by
+OpenROAD's, on the same DEF, SPEF and written-out constraints. These runs were made by hand in
+scratch folders and are not make targets. Three differences account for every endpoint over
+2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Flow's timer
+     - Sign-off's timer
+     - Effect in closing-1
+   * - A gate whose inputs carry one signal (``_089578_``, AO32x1, behind ``axi_wready``)
+     - inputs switching together: 12.3 ps and a 6.5 ps output slew
+     - one input at a time: 19.3 ps and 9.8 ps
+     - slice hold in func at SS up to 9.0 ps worse (70 of 100), one setup endpoint 4.8 ps, 10
+       hold endpoints at FF up to 3.5 ps
+   * - The clock of the register that an output delay counts from
+     - an early path, with loads 1 to 24% smaller on its nets; in the slice a reconvergence
+       credit of 5.7 ps
+     - the arrival of the launch, no credit
+     - ``tbl_lk_line[7]`` of the slice 17.5 ps more pessimistic in shift and capture at FF (2 ns
+       of slack); ``reg_ack`` of the top 49.8 ps at SS, 26.0 ps at FF
+   * - The core clock multiplexer at the top (``u_clock_core.u_mux``, AO22x2, select held by
+       case analysis)
+     - output slew 12.2 ps
+     - 17.6 ps, the same delay
+     - the launch clock 2.1 ps earlier, so func setup at SS 2.07 to 2.08 ps more hopeful on all
+       of the worst 100 (slice inputs), hold 2.06 ps on 24
+
+The first is a setting of the flow's timer: told to take such inputs one at a time, the same
+comparison on the slice's closing-1 layout read every func endpoint within 0.31 ps at SS and
+0.14 ps at FF, and shift and capture within 0.25 ps but for ``tbl_lk_line[7]``. The top did not
+move, since its differences are of the other two kinds. Neither of those has a setting that we
+found in the flow's timer; both stay in the pending row ``correlate-*``.
