@@ -213,10 +213,10 @@ peak. The slice is allowed 0.5% and the top 1.9%, as derived in the plan, sectio
      - shift
      - 1.9
      - 0.40 (VDD), 0.36 (VSS)
-     - top-shift-ir-7
+     - closing-1
 
-Each figure is sign-off's static drop on the named run's layout; top-shift-ir-7 (the top's
-shift configuration, its power and IR checks alone) ran on the top's layout of closing-1. The top's figures count each slice at the power that its
+Each figure is sign-off's static drop on the named run's layout, in the whole run of each
+configuration. The top's figures count each slice at the power that its
 configuration states, not at its own drop, which comes on top of them.
 
 Clocks

@@ -159,4 +159,27 @@ The rows ``zvc_top_shift:slack:hold/shift/*`` and ``zvc_top_shift:slack:hold/cap
 list these items with the same ``tool:`` reason, and the run was started again at 15:30 on the
 same layout, without ``--record``. ``runs/ir_top_shift.png`` is drawn from the first run.
 
-The second run had not ended at this commit.
+Started again at 15:30 with the rows in place, without ``--record`` and with 12 jobs, the run read
+SIGNOFF OPEN in 143 minutes: 28 checks passed, record among them (its 19 figures within 2% of
+the first run's row), and slack is open on the ``tool:`` rows alone::
+
+    SIGNOFF OPEN zvc_top_shift (not signed off): 28 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Summary
+-------
+
+With all four sign-off runs and the own checks of ``make signoff-own`` in the clone's build
+folder, the summary of ``make signoff`` (``scripts/signoff_summary.py`` as ``signoff-own``
+calls it, run by hand over the finished runs at 17:57) read::
+
+    zvc_slice                    PASS     0 items not passed
+    zvc_slice_shift              PASS     0 items not passed
+    zvc_top                      OPEN     6 items not passed: slack:hold/shift/SS, ... slack:hold/capture/FF
+    zvc_top_shift                OPEN     6 items not passed: slack:hold/shift/SS, ... slack:hold/capture/FF
+    check-flat-timing ... check-scan-description   PASS (ten checks)
+    correlate-zvc_slice          PENDING  exit status 2
+    correlate-zvc_top            PENDING  exit status 2
+    SIGNOFF SUMMARY PASS: every run is PASS or OPEN and every own check passes or is pending
+
+Every part of ``make signoff`` has thus run on the layouts of closing-1, in order, from one clean
+clone, over two sessions; it has not run as one command.

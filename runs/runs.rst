@@ -438,6 +438,50 @@ wires; the others are sign-off's.
      -
      -
      - 73.5 mW, 0.40% on VDD, 0.36% on VSS
+   * - closing-1 (top shift)
+     - top
+     - layout of closing-1 (top-pass-5)
+     - whole sign-off, shift configuration, ``--record``, 154 minutes at ``-j 12``
+     - +30.1
+     - 0
+     - +8.4 ps (func); slice inputs fail
+     - 0
+     - 0
+     - 187,930 die
+     - SIGNOFF FAIL on slack alone: the ``tool:`` items had no row under this configuration's name (``closing_1.rst``)
+   * - closing-1 (top shift, again)
+     - top
+     - layout of closing-1 (top-pass-5)
+     - whole sign-off, shift configuration, 143 minutes at ``-j 12``
+     - +30.1
+     - 
+     - +8.4 ps (func); slice inputs in the ``tool:`` row
+     - 
+     - 
+     - 187,930 die
+     - SIGNOFF OPEN on the ``tool:`` rows alone, 28 checks passed, 143 minutes (``closing_1.rst``)
+   * - joint-inputs-1 (flow)
+     - both
+     - ``957242c``, clone of ``b9d21ae`` with the timer setting of ``b34edab`` and ``dfbfeb7``
+     - GDS and views, 12.0 minutes
+     - slice +11.0, top +20.0
+     - 0
+     - slice +1.3 ps, top +9.9 ps
+     - 
+     - 
+     - 36,026 and 187,930 die
+     - Timer takes joint inputs one at a time; a clean clone of ``dfbfeb7`` rebuilt the same DEFs in 12.2 minutes (``joint_inputs_1.rst``)
+   * - joint-inputs-1 (slack)
+     - both
+     - layouts of joint-inputs-1
+     - sign-off, slack only, 18 and 11 minutes
+     - slice +11.1, top +15.9
+     - 0
+     - slice +1.4 ps, top +9.4 ps (func, FF); top slice inputs in the ``tool:`` row
+     - 
+     - 
+     - 
+     - Slice register paths within 0.13 ps of the flow (``joint_inputs_1.rst``)
 
 IR maps
 -------
@@ -445,6 +489,5 @@ IR maps
 ``ir_slice_func.png``, ``ir_slice_shift.png``, ``ir_top_func.png`` and ``ir_top_shift.png`` show
 the static drop on VDD and VSS in mV that sign-off's IR step wrote, with the top's bump feeds or
 the slice's M6 pins and the worst point marked. ``make ir-maps`` draws them (``scripts/ir_map.py``)
-from the sign-off run folders of closing-1 (slice in func and shift, top in func) and
-top-shift-ir-7, which the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
+from the sign-off run folders of closing-1 (both levels in func and shift), which the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
 ``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. Each title gives its run.

@@ -17,10 +17,10 @@ south. The routed slice is in `runs/final_slice.png`.
 
 ## Targets and results
 
-Figures come from run closing-1 unless the last column names another run: `make signoff` in
-its parts from a clean clone of `ac2b7ae` with an empty build folder, recorded in
-`runs/closing_1.rst`. It rebuilt the layouts of slice-pass-5 and top-pass-5 with the same
-figures. The RTL is the frozen `37e0fbb` with the datapath assertions of `957242c`, which
+This is release 1.0 (`runs/release_1_0.rst`). Figures come from run closing-1 unless the last
+column names another run: `make signoff` in its parts from a clean clone of `ac2b7ae` with an
+empty build folder, recorded in `runs/closing_1.rst`. It rebuilt the layouts of slice-pass-5 and
+top-pass-5 with the same figures. The design files of this commit are those of `ac2b7ae`. The RTL is the frozen `37e0fbb` with the datapath assertions of `957242c`, which
 synthesis drops. Bench figures are from the testbench at `6d899b1`, as sign-off ran it in
 closing-1.
 
@@ -34,13 +34,13 @@ closing-1.
 | Setup and hold, shift and capture | no negative slack | slice: setup +1,982 ps, hold +11.9 ps (FF); top: setup +589 ps, hold at its own registers +10.1 ps in shift and +8.5 ps in capture (FF), slice inputs in the `tool:` row | slice met, top open on the `tool:` row | closing-1 |
 | `clk_core` skew across the hierarchy | at most 100 ps | 39.7 ps at SS, 24.7 ps at FF, over 67,559 clock pins | met | `check-flat-timing`, closing-1 |
 | Flat timing, every mode and corner | no negative slack | every mode passes at SS and FF: func setup +5.81 ps, hold +5.47 ps (FF); shift hold +10.16 ps, capture hold +9.43 ps (FF) | met | `check-flat-timing`, closing-1 |
-| Flow against sign-off, worst 100 endpoints | within 2 ps | paths between registers within about 1 ps; port paths up to 9.0 ps apart in the slice (func, SS hold) and 2.08 ps at the top (func, SS setup), the output `reg_ack` 49.8 ps | open | `correlate-LEVEL`, closing-1 |
+| Flow against sign-off, worst 100 endpoints | within 2 ps | slice: 70 func hold endpoints at SS up to 9.0 ps apart (a gate's joint inputs), `tbl_lk_line[7]` 17.5 ps in the test modes; top: func setup at SS 2.07 to 2.08 ps on all 100 (a clock multiplexer's slew), `reg_ack` 49.8 ps in the test modes; with the timer setting of branch `timer-joint-inputs`, the slice's register paths within 0.13 ps | open | `correlate-LEVEL`, closing-1; joint-inputs-1 |
 | SLVT share at each level | at most 32% | slice 6.3%, top 10.8% | met | `check-cells`, closing-1 |
 | Hold buffers at each level | under 10% of cell area | slice 2.54%, top 5.27% | met | `check-cells`, closing-1 |
 | Slice outline | 1.2:1 at 46% utilization, 35,700 to 36,400 um2 | 173.3 x 207.9 um (36,026 um2) | met | closing-1 |
 | Top outline, channels and edge strips | at most 12 um, at most 189,000 um2 | 820.8 x 229.0 um (187,930 um2); channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan`, closing-1 |
 | Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.28% on VDD, 0.27% on VSS (58.79 mW); top 1.52% on VDD, 1.37% on VSS (272.8 mW) | met | closing-1 |
-| Static IR drop, shift | as above | slice 0.078% on VDD, 0.060% on VSS (15.67 mW); top 0.40% on VDD, 0.36% on VSS (73.5 mW) | met | closing-1 (slice), top-shift-ir-7 (top, layout of closing-1) |
+| Static IR drop, shift | as above | slice 0.078% on VDD, 0.060% on VSS (15.67 mW); top 0.40% on VDD, 0.36% on VSS (73.5 mW) | met | closing-1 |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,407 and 21,417 after synthesis (ceilings 72,000 and 42,000) | above estimate | closing-1 |
 | No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop`, closing-1 |
 | Scan shift and capture through every chain | simulation on the final netlists, capture against the synthesized netlist | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through, 8 captures of each of the five levels | met | `check-scan-zvc_slice`, `check-scan-zvc_top`, closing-1 |
@@ -68,12 +68,18 @@ Closed:
   configuration reads SIGNOFF PASS with 28 checks passed (75 minutes), as signoff-5 did on the
   same layout, and its shift configuration SIGNOFF PASS with 27 (63 minutes, its first whole
   run, recorded with `--record` after a first try that lacked its record row).
-- **The top reads SIGNOFF OPEN on the narrowed `tool:` row alone** (run closing-1, 139
-  minutes): 27 checks passed, the timing audits among them, the levels check read the slice's
-  PASS of the same run, and only hold in shift and capture at the slice inputs is open. The
-  top is therefore not signed off. Its three misses on top-pass-3 are answered at their
-  causes (`runs/closure_pass_4.rst`), and func setup and hold read +30.1 ps and +8.4 ps.
-- Own checks on the final databases of closing-1, each seen to fail on a bad input, all pass:
+- **The top reads SIGNOFF OPEN on the narrowed `tool:` rows alone** in both configurations of
+  run closing-1: func with 27 checks passed (139 minutes), shift with 28 (143 minutes; its first
+  run read FAIL because the pending rows named only the func configuration). The timing audits
+  passed in both, the levels check read the slice's PASS of the same run, and only hold in shift
+  and capture at the slice inputs is open. The top is therefore not signed off. Its three misses
+  on top-pass-3 are answered at their causes (`runs/closure_pass_4.rst`), and func setup and
+  hold read +30.1 ps and +8.4 ps.
+- **Release 1.0** is the commit that adds `runs/release_1_0.rst`, with the design files of
+  `ac2b7ae` and the results of closing-1. A clean clone with the same files built and read back
+  every hand-off view of both levels again (HANDOFF PASS, 23.8 minutes with the flow).
+- Own checks on the final databases of closing-1, each seen to fail on a bad input, all pass but
+  the two correlations (below):
   flat timing across the hierarchy, scan shift and capture through every chain of both
   levels' final netlists with capture against the synthesized netlist, the four-state reset
   check, SLVT and hold-cell shares, both floorplan checks (the bank gap rule shown failing on a
@@ -91,15 +97,24 @@ Open, with the misses listed in `signoff/pending`:
   from the ideal edge of a scan clock that reaches only slices. It was tried again in
   closing-1 with the same result. The row covers only hold in those two modes; flat timing
   stands in for it and finds no miss there.
-- `make signoff` has run from a clean checkout in parts within one session
-  (`runs/closing_1.rst`), but not yet whole: three of its four sign-off runs ended. The top's
-  shift configuration has not run whole on this layout (its power and IR checks passed alone,
-  run top-shift-ir-7), so the summary line reads FAIL on it. Until it has, release 1.0 is not
-  declared.
-- The flow's timing differs from sign-off's by more than 2 ps on port paths (up to 9.0 ps on
-  the slice's AXI4 ready inputs, 2.08 ps at the top's slice inputs, 49.8 ps on `reg_ack` in
-  the test modes), because each counts from a different register at the mean clock arrival;
-  paths between registers agree within about 1 ps.
+- `make signoff` has run in all its parts from one clean clone (closing-1), in order, over two
+  sessions, but never as one command: the whole takes about nine and a half hours. Over its four
+  sign-off runs and own checks, its summary line reads SIGNOFF SUMMARY PASS (every run PASS or
+  OPEN, every own check passing or pending); that is not a sign-off of the top.
+- The flow's timing differs from sign-off's by more than 2 ps on some of the worst 100 endpoints
+  (`signoff/pending`, row `correlate-*`). On the same layout and with sign-off's own written-out
+  constraints the difference stays, so it lies in the two timers: the flow's takes a gate's
+  inputs that carry one signal as switching together (the slice's hold behind the AXI4 ready
+  inputs, up to 9.0 ps), times the register that an output delay counts from as an early path
+  (`tbl_lk_line[7]` 17.5 ps, `reg_ack` 49.8 ps, both in the test modes), and reads a smaller
+  slew at the top's core clock multiplexer (func setup at SS 2.1 ps more hopeful;
+  `runs/timing_correlation.rst`).
+- After release 1.0, branch `timer-joint-inputs` has the flow's timer take such inputs one at a
+  time in every stage (run joint-inputs-1, `runs/joint_inputs_1.rst`): the slice's register
+  paths then agree with sign-off within 0.13 ps, and sign-off's slack on the new layouts reads
+  +11.1 ps setup and +1.4 ps hold for the slice and +15.9 ps and +9.4 ps for the top. Only
+  sign-off's slack check has run on those layouts, so they are not signed off; CI passed all
+  eight steps on the branch merged with this release's files.
 - Both levels are well above their cell estimates; see the plan.
 - Three mutants that the ports cannot show are listed with the reasoning.
 
