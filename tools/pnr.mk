@@ -23,4 +23,5 @@ pnr_stage = mkdir -p $($(1)_DIR)/logs && BUILD_DIR=$($(1)_DIR) SLICE_DIR=$(zvc_s
   > /dev/null || (if [ -f $@ ]; then mv -f $@ $(basename $@)_failed$(suffix $@); fi; tail -20 $($(1)_DIR)/logs/$(2)$(if $(3),_$(3)).log; false)
 
 # $(call pnr_script,LEVEL,SCRIPT): a check or report on the level's databases
-pnr_script = BUILD_DIR=$($(1)_DIR) SLICE_DIR=$(zvc_slice_DIR) SDC_FILE=$($(1)_SDC) LEVEL=$(1) $(PNR) $(PNR_FLAGS) $(2)
+pnr_script = BUILD_DIR=$($(1)_DIR) SLICE_DIR=$(zvc_slice_DIR) SDC_FILE=$($(1)_SDC) LEVEL=$(1) PNR_SCRIPT=$(2) \
+  $(PNR) $(PNR_FLAGS) tools/pnr_script.tcl

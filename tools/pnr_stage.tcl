@@ -8,6 +8,11 @@
 # from the table to slice0's far edge read -10 ps before its wire was routed.
 # At the top, the flow's own check_constrained stands in for 'timed' after placement, because it knows
 # the ports that tied-off slice outputs drive and the inputs that nothing reads.
+# Sign-off's timer takes the inputs of a gate one at a time, also where two of them carry the same
+# signal. laypnr times such inputs as switching together unless told otherwise, which read hold up
+# to 8.8 ps worse than sign-off on 70 of the slice's worst 100 hold endpoints in func at SS
+# (AO32x1 behind the AXI4 ready inputs, layout of closing-1). Every stage times as sign-off does.
+source tools/timer.tcl
 set stage [file rootname [file tail $::env(PNR_STAGE)]]
 set level [file tail [file dirname $::env(PNR_STAGE)]]
 switch $stage {
