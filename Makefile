@@ -14,7 +14,7 @@ zvc_slice_DIR ?= build/zvc_slice
 zvc_top_DIR ?= build/zvc_top
 zvc_slice_SDC := constraints/zvc_slice_func.sdc
 zvc_top_SDC := constraints/zvc_top_func.sdc
-COMMON_TCL := $(wildcard flow/common/*.tcl) tools/pnr_stage.tcl tools/pnr.mk
+COMMON_TCL := $(wildcard flow/common/*.tcl) tools/pnr_stage.tcl tools/timer.tcl tools/pnr.mk
 
 .PHONY: all synth floorplan scan-swap pdn place views picture final-picture check-floorplan ci FORCE
 all: place views

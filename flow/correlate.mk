@@ -6,6 +6,11 @@ CORR_MODES := func shift capture
 CORR_CORNERS := slow fast
 CORR_PATHS ?= 100
 CORR_COUNT ?= 3000
+# CORR_SIGNOFF_SDC=1 times the flow's database with the constraints that the sign-off run wrote out
+# for each mode and corner in place of the project's, which leaves the timers as the only difference.
+CORR_SIGNOFF_SDC ?=
+CORR_CODE_slow := SS
+CORR_CODE_fast := FF
 CORR_SETTINGS_zvc_slice := signoff/zvc_slice.toml
 CORR_SETTINGS_zvc_top := signoff/zvc_top_base.toml
 
@@ -16,6 +21,7 @@ correlate-$(1)-$(2)-$(3):
 	@test -r $$($(1)_CORR_SPEF) || { echo "CORRELATE FAIL: $$($(1)_CORR_SPEF) is missing"; exit 1; }
 	@mkdir -p $$($(1)_CORR_DIR)
 	CORNER=$(3) CORR_MODE=$(2) CORR_OUT=$$($(1)_CORR_DIR)/$(2)_$(3).tsv CORR_SPEF=$$($(1)_CORR_SPEF) \
+	  CORR_EFFECTIVE=$$(if $$(CORR_SIGNOFF_SDC),$$(CORR_SIGNOFF)/timing/$(2)/$$(CORR_CODE_$(3))/effective.sdc) \
 	  CORR_COUNT=$(CORR_COUNT) CORR_SETTINGS=$(CORR_SETTINGS_$(1)) \
 	  $$(call pnr_script,$(1),scripts/correlate.tcl) > $$($(1)_CORR_DIR)/$(2)_$(3).log 2>&1 \
 	  || { tail -5 $$($(1)_CORR_DIR)/$(2)_$(3).log; exit 1; }

@@ -39,8 +39,20 @@ set ::clock_tree_built 1
 read_db $build/7_eco.odb
 source flow/common/rc.tcl
 read_spef $spef
-foreach file $mode_sdc {
-  read_sdc $file
+# With CORR_EFFECTIVE, the constraints that sign-off wrote out for this mode and corner stand in for
+# the project's, with sign-off's units and its registers at the mean clock arrival, so that what
+# differs is the timer alone.
+if {[info exists ::env(CORR_EFFECTIVE)] && $::env(CORR_EFFECTIVE) ne ""} {
+  if {![file readable $::env(CORR_EFFECTIVE)]} {
+    puts "CORRELATE FAIL: $::env(CORR_EFFECTIVE) is missing"
+    exit 1
+  }
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+  read_sdc $::env(CORR_EFFECTIVE)
+} else {
+  foreach file $mode_sdc {
+    read_sdc $file
+  }
 }
 set_propagated_clock [all_clocks]
 # A port load set after the parasitics is timed wrongly until they are read again.
