@@ -17,10 +17,13 @@ south. The routed slice is in `runs/final_slice.png`.
 
 ## Targets and results
 
-This is release 1.0 (`runs/release_1_0.rst`). Figures come from run closing-1 unless the last
-column names another run: `make signoff` in its parts from a clean clone of `ac2b7ae` with an
-empty build folder, recorded in `runs/closing_1.rst`. It rebuilt the layouts of slice-pass-5 and
-top-pass-5 with the same figures. The design files of this commit are those of `ac2b7ae`. The RTL is the frozen `37e0fbb` with the datapath assertions of `957242c`, which
+Release 1.0 is commit `9863f31` (`runs/release_1_0.rst`). Figures come from run closing-1 unless
+the last column names another run: `make signoff` in its parts from a clean clone of `ac2b7ae`
+with an empty build folder, recorded in `runs/closing_1.rst`. It rebuilt the layouts of
+slice-pass-5 and top-pass-5 with the same figures. The release's design files are those of
+`ac2b7ae`. Since the release, the flow's timer takes a gate's joint inputs one at a time
+(`b34edab`, `dfbfeb7`, run joint-inputs-1), so the layouts that this checkout builds are those of
+joint-inputs-1, which have had only sign-off's slack check. The RTL is the frozen `37e0fbb` with the datapath assertions of `957242c`, which
 synthesis drops. Bench figures are from the testbench at `6d899b1`, as sign-off ran it in
 closing-1.
 
@@ -34,7 +37,7 @@ closing-1.
 | Setup and hold, shift and capture | no negative slack | slice: setup +1,982 ps, hold +11.9 ps (FF); top: setup +589 ps, hold at its own registers +10.1 ps in shift and +8.5 ps in capture (FF), slice inputs in the `tool:` row | slice met, top open on the `tool:` row | closing-1 |
 | `clk_core` skew across the hierarchy | at most 100 ps | 39.7 ps at SS, 24.7 ps at FF, over 67,559 clock pins | met | `check-flat-timing`, closing-1 |
 | Flat timing, every mode and corner | no negative slack | every mode passes at SS and FF: func setup +5.81 ps, hold +5.47 ps (FF); shift hold +10.16 ps, capture hold +9.43 ps (FF) | met | `check-flat-timing`, closing-1 |
-| Flow against sign-off, worst 100 endpoints | within 2 ps | slice: 70 func hold endpoints at SS up to 9.0 ps apart (a gate's joint inputs), `tbl_lk_line[7]` 17.5 ps in the test modes; top: func setup at SS 2.07 to 2.08 ps on all 100 (a clock multiplexer's slew), `reg_ack` 49.8 ps in the test modes; with the timer setting of branch `timer-joint-inputs`, the slice's register paths within 0.13 ps | open | `correlate-LEVEL`, closing-1; joint-inputs-1 |
+| Flow against sign-off, worst 100 endpoints | within 2 ps | slice: 70 func hold endpoints at SS up to 9.0 ps apart (a gate's joint inputs), `tbl_lk_line[7]` 17.5 ps in the test modes; top: func setup at SS 2.07 to 2.08 ps on all 100 (a clock multiplexer's slew), `reg_ack` 49.8 ps in the test modes; with the timer setting made after the release, the slice's register paths within 0.13 ps | open | `correlate-LEVEL`, closing-1; joint-inputs-1 |
 | SLVT share at each level | at most 32% | slice 6.3%, top 10.8% | met | `check-cells`, closing-1 |
 | Hold buffers at each level | under 10% of cell area | slice 2.54%, top 5.27% | met | `check-cells`, closing-1 |
 | Slice outline | 1.2:1 at 46% utilization, 35,700 to 36,400 um2 | 173.3 x 207.9 um (36,026 um2) | met | closing-1 |
@@ -63,7 +66,8 @@ Closed:
   extraction, a threshold-swap ECO and GDS, with hand-off views of each, read back by
   `check-handoff`. The flow extracts its wires as sign-off does and times them with sign-off's
   constraints (`runs/timing_correlation.rst`). From a clean checkout the flow rebuilds both
-  levels in 10 minutes and the views in 10 more, with the same figures (run closing-1).
+  levels in 10 to 12 minutes and the views in 10 more, with the same figures each time (runs
+  closing-1 and joint-inputs-1).
 - **The slice is signed off**: in run closing-1, from a clean checkout, its func
   configuration reads SIGNOFF PASS with 28 checks passed (75 minutes), as signoff-5 did on the
   same layout, and its shift configuration SIGNOFF PASS with 27 (63 minutes, its first whole
@@ -75,7 +79,7 @@ Closed:
   and capture at the slice inputs is open. The top is therefore not signed off. Its three misses
   on top-pass-3 are answered at their causes (`runs/closure_pass_4.rst`), and func setup and
   hold read +30.1 ps and +8.4 ps.
-- **Release 1.0** is the commit that adds `runs/release_1_0.rst`, with the design files of
+- **Release 1.0** is `9863f31`, the commit that adds `runs/release_1_0.rst`, with the design files of
   `ac2b7ae` and the results of closing-1. A clean clone with the same files built and read back
   every hand-off view of both levels again (HANDOFF PASS, 23.8 minutes with the flow).
 - Own checks on the final databases of closing-1, each seen to fail on a bad input, all pass but
@@ -109,12 +113,12 @@ Open, with the misses listed in `signoff/pending`:
   (`tbl_lk_line[7]` 17.5 ps, `reg_ack` 49.8 ps, both in the test modes), and reads a smaller
   slew at the top's core clock multiplexer (func setup at SS 2.1 ps more hopeful;
   `runs/timing_correlation.rst`).
-- After release 1.0, branch `timer-joint-inputs` has the flow's timer take such inputs one at a
-  time in every stage (run joint-inputs-1, `runs/joint_inputs_1.rst`): the slice's register
+- After release 1.0, the flow's timer takes such inputs one at a time in every stage (run
+  joint-inputs-1, `runs/joint_inputs_1.rst`, merged from branch `timer-joint-inputs`): the slice's register
   paths then agree with sign-off within 0.13 ps, and sign-off's slack on the new layouts reads
   +11.1 ps setup and +1.4 ps hold for the slice and +15.9 ps and +9.4 ps for the top. Only
-  sign-off's slack check has run on those layouts, so they are not signed off; CI passed all
-  eight steps on the branch merged with this release's files.
+  sign-off's slack check has run on those layouts, so they are not signed off until a new
+  closing run; CI passed all eight steps on the merged files.
 - Both levels are well above their cell estimates; see the plan.
 - Three mutants that the ports cannot show are listed with the reasoning.
 
