@@ -9,7 +9,7 @@ Timing correlation
 ------------------
 
 The flow read +8.4 ps where sign-off read -0.05 ps. The main difference was extraction:
-laypnr's own gave 9% more capacitance than sign-off's OpenROAD extraction and no via
+The router's own gave 9% more capacitance than sign-off's OpenROAD extraction and no via
 resistance, and the ECO stage read neither the clock ports' driving cells nor ``scan_en`` held
 low. The final and ECO stages now extract with OpenROAD as sign-off does and time with
 sign-off's constraints; the slice's SPEF equals sign-off's but for its date. The table and the

@@ -20,7 +20,7 @@ Differences found
      - Sign-off
      - Now
    * - Extraction
-     - laypnr's own, cut layers without resistance
+     - the router's own, cut layers without resistance
      - OpenROAD on the DEF, the kit's via resistances, one process corner
      - OpenROAD on the DEF as sign-off (``flow/common/extract.tcl``); the slice's SPEF equals
        sign-off's byte for byte but for its date
@@ -45,7 +45,7 @@ Differences found
      - 
      - no difference found
    * - Register at the mean clock arrival (``at_mean_arrival``)
-     - chosen by the helper's branch for laypnr, over all scenes loaded
+     - chosen by the helper's branch for the router, over all scenes loaded
      - chosen by its branch for OpenROAD, one corner
      - not the same register at every corner; see below
 
