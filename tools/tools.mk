@@ -9,7 +9,9 @@ tools-check:
 	@for tool in $(CI_TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 
 SYNTH_THREADS ?= 4
-EQCHECK_THREADS ?= 4
+# EQUIV_THREADS is the thread count that the rest of the repository names.
+EQUIV_THREADS ?= 4
+EQCHECK_THREADS ?= $(EQUIV_THREADS)
 EQCHECK_WALL_S ?= 3600
 SIM_THREADS ?= 4
 export SYNTH_THREADS
