@@ -141,7 +141,7 @@ ci-check-floorplan: ci-slice-place
 	$(call ci_step,check-floorplan,$(MAKE) check-floorplan $(CI_PLACED) PNR_THREADS=$(CI_SLICE_THREADS))
 
 ci-equiv: ci-check-floorplan
-	$(call ci_step,equiv,$(MAKE) equiv-zvc_slice EQUIV_NETLIST=$(zvc_slice_DIR)/3_place.v $(CI_PLACED) EQCHECK_THREADS=$(CI_SLICE_THREADS))
+	$(call ci_step,equiv,$(MAKE) equiv-zvc_slice EQUIV_NETLIST=$(zvc_slice_DIR)/3_place.v $(CI_PLACED) EQUIV_THREADS=$(CI_SLICE_THREADS))
 
 ci-slice-early: ci-equiv
 	$(call ci_step,slice-early,signoff run signoff/zvc_slice.toml --early $(zvc_slice_DIR)/3_place.def -j $(CI_SLICE_THREADS) --out $(CI_DIR)/zvc_slice_early)
