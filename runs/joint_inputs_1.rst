@@ -24,7 +24,8 @@ A clone of ``b9d21ae`` with the change (committed afterwards, unchanged, as ``b3
 A clean clone of ``dfbfeb7`` then rebuilt both levels in 12.2 minutes with the same DEFs byte for
 byte. ``.ci/run`` in a clean clone of that branch merged with ``dfd56f9``, with a bare
 environment and an empty ``HOME``, ran all eight of its steps to a pass in 21.7 minutes beside a
-sign-off run; the wrapper's exit status was not kept.
+sign-off run; the wrapper's exit status was not kept. After the merge, ``.ci/run`` in a clean
+clone of ``da5355a`` exited 0 after 1,186 s.
 
 Not run: whole sign-off of either level, the own checks other than flat timing and the
 correlations, and the hand-off views' read-back. These layouts are not signed off.

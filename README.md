@@ -90,9 +90,9 @@ Closed:
   raised bank), the bump feed points and the scan chain descriptions.
 - Port registers sit near their mean clock arrival at the top's final layout: 3.9 ps from it
   for `clk_core` (limit 41.65 ps), 2.9 ps for `clk_cfg` and 9.3 ps for `scan_clk_top` (closing-1).
-- CI runs its eight steps side by side: `.ci/run` in a clean clone of `3086535` with an empty
-  `HOME` exited 0 after 19.7 minutes (against 37.5 before), beside a sign-off run
-  (`runs/closing_1.rst`).
+- CI runs its eight steps side by side: `.ci/run` in a clean clone of `da5355a` (after the
+  timer setting) with a bare environment and an empty `HOME` exited 0 after 19.8 minutes, with
+  no other run beside it; on `3086535` it took 19.7 (against 37.5 before).
 
 Open, with the misses listed in `signoff/pending`:
 
@@ -118,7 +118,7 @@ Open, with the misses listed in `signoff/pending`:
   paths then agree with sign-off within 0.13 ps, and sign-off's slack on the new layouts reads
   +11.1 ps setup and +1.4 ps hold for the slice and +15.9 ps and +9.4 ps for the top. Only
   sign-off's slack check has run on those layouts, so they are not signed off until a new
-  closing run; CI passed all eight steps on the merged files.
+  closing run; CI passes on the merged files (`da5355a`).
 - Both levels are well above their cell estimates; see the plan.
 - Three mutants that the ports cannot show are listed with the reasoning.
 
