@@ -482,6 +482,28 @@ wires; the others are sign-off's.
      - 
      - 
      - Slice register paths within 0.13 ps of the flow (``joint_inputs_1.rst``)
+   * - mux-inputs-1 (flow)
+     - both
+     - ``957242c``, clone of ``a2c3f07`` with the clock mux input buffers
+     - GDS and views, 8.3 minutes
+     - slice +11.0, top +18.2
+     - 0
+     - slice +1.3 ps, top +9.0 ps
+     - 
+     - 
+     - 36,026 and 187,930 die
+     - A buffer at each clock mux input that does not pass the clock; the slice's databases and views equal closing-2's byte for byte (``mux_inputs_1.rst``)
+   * - mux-inputs-1 (slack)
+     - top
+     - layout of mux-inputs-1
+     - sign-off, slack only, 9.9 minutes
+     - +19.1
+     - 0
+     - +8.2 ps (func, FF); slice inputs in the ``tool:`` row
+     - 
+     - 
+     - 
+     - Every top endpoint within 2 ps of the flow but ``reg_ack`` in the test modes (``mux_inputs_1.rst``)
 
 IR maps
 -------

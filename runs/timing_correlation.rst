@@ -186,3 +186,26 @@ comparison on the slice's closing-1 layout read every func endpoint within 0.31 
 0.14 ps at FF, and shift and capture within 0.25 ps but for ``tbl_lk_line[7]``. The top did not
 move, since its differences are of the other two kinds. Neither of those has a setting that we
 found in the flow's timer; both stay in the pending row ``correlate-*``.
+
+Third look: the clock multiplexer's output slew
+-----------------------------------------------
+
+On the layout of closing-1, the worst func path at SS was reported in full by both timers on the
+same DEF, SPEF and sign-off's written-out constraints, and OpenROAD's delay calculation was read
+arc by arc at ``u_clock_core.u_mux`` (``report_dcalc`` from each input to Y), with each arc then
+disabled in turn (``set_disable_timing``). These were hand runs in a scratch folder, not make
+targets. Both timers read the same input slew at B1, the functional clock (11.7 ps), the same
+load and the same 19.5 ps delay. The output slew of the arcs from B1 is 12.4 to 12.9 ps, near the
+router's 12.2 ps. Sign-off's timer takes the pin's slew as the worst over the arcs of all the
+inputs: B2 (the inverted select, held at 1 by case analysis, fed with a 108 ps edge) gives
+17.3 to 17.9 ps, A2 (the select, held at 0, 83 ps) 16.6 to 17.1 ps, and A1 (the scan clock, which
+the select blocks in func, 80 ps) 16.2 to 16.6 ps. Its output slew read 17.6 ps with all arcs,
+16.8 ps without B2's, 16.3 ps without A2's as well, and 12.6 ps once A1's was disabled too. The
+router's timer leaves out the arcs that case analysis blocks, so it read the B1 arcs alone.
+
+The router has no setting for this; the design can remove the cause. Run mux-inputs-1
+(``runs/mux_inputs_1.rst``) gives A1, A2 and B2 of both clock muxes a buffer of its own beside the
+mux after the clock tree, so that their edges are about as fast as the clock's. The top's func
+setup at SS then agrees within 0.57 ps on all of the worst 100 endpoints (3.37 ps before), func
+hold within 1.93 ps, and every endpoint of every mode and corner within 2 ps but ``reg_ack`` in
+shift and capture, which is of the second kind in the table above.

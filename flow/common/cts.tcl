@@ -146,6 +146,37 @@ set_dont_use $delay_cells
 set hold_cells [expr {[llength [$block getInsts]] - $count_before}]
 set hold_area [expr {[cell_area] - $area_before}]
 
+# CLOCK MUX INPUTS
+# Sign-off's timer takes a clock mux's output slew as the worst over the arcs of all its inputs: the
+# select pins that case analysis holds and the clock input that the select blocks count with the
+# clock that passes. The router's timer takes the passing clock's arc alone. Fed over long wires
+# (up to 108 ps at SS in closing-1), those inputs made sign-off read the core clock mux's output
+# 5.4 ps slower than the router did, and every path launched behind it about 2 ps later (run
+# record "Timing correlation between the flow and sign-off", section "Third look"). Each of them
+# gets a buffer of its own beside the mux, held from later repair, whose edge is about as fast as
+# the passing clock's. This comes after the tree and its repairs, which move the muxes.
+if {[info exists clock_muxes]} {
+  foreach mux $clock_muxes {
+    set mux_inst [$block findInst $mux]
+    if {$mux_inst eq "NULL"} {
+      error "no clock mux $mux"
+    }
+    lassign [$mux_inst getLocation] mux_x mux_y
+    foreach pin $clock_mux_side_pins {
+      insert_buffer -buffer_cell $clock_mux_side_buffer -load_pins [get_pins $mux/$pin] \
+        -buffer_name mux_side -net_name mux_side -location [list [microns $mux_x] [microns $mux_y]]
+      set side_net [[$mux_inst findITerm $pin] getNet]
+      set side_buffer [[$side_net getFirstOutput] getInst]
+      if {[[$side_buffer getMaster] getName] ne $clock_mux_side_buffer} {
+        error "$mux/$pin is driven by [[$side_buffer getMaster] getName], not by the new buffer"
+      }
+      $side_buffer setDoNotTouch 1
+      $side_net setDoNotTouch 1
+      puts "CTS $mux/$pin on [$side_buffer getName]"
+    }
+  }
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

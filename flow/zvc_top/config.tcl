@@ -48,3 +48,8 @@ set setup_margin 25                 ;# ps kept in hand for the clock tree, routi
 # Behind its mux, the configuration tree follows the core tree, since scan_clk_top drives both muxes
 # in the test modes.
 set delayed_trees {u_clock_cfg.u_mux/Y clk_cfg u_clock_core.u_mux/Y clk_core}
+# Each clock mux's inputs other than the clock that passes in the functional mode: the scan clock
+# and the two select pins. Each gets a buffer of its own beside the mux once the tree stands.
+set clock_muxes {u_clock_core.u_mux u_clock_cfg.u_mux}
+set clock_mux_side_pins {A1 A2 B2}
+set clock_mux_side_buffer BUFx4_ASAP7_75t_R
