@@ -504,6 +504,39 @@ wires; the others are sign-off's.
      - 
      - 
      - Every top endpoint within 2 ps of the flow but ``reg_ack`` in the test modes (``mux_inputs_1.rst``)
+   * - closing-2 (flow)
+     - both
+     - clean clone of ``a2c3f07``; the top rebuilt at ``0cf46ca``
+     - GDS and views, 9.9 minutes
+     - slice +11.0, top +20.0 (+18.2 at ``0cf46ca``)
+     - 0
+     - slice +1.3 ps, top +9.9 ps (+9.0 ps)
+     - 
+     - 
+     - 36,026 and 187,930 die
+     - Layouts of joint-inputs-1; at ``0cf46ca`` the slice's files are unchanged and the top's equal mux-inputs-1's (``closing_2.rst``)
+   * - closing-2 (slice func)
+     - slice
+     - layout of closing-2
+     - whole sign-off, ``--record``, 87 minutes at ``-j 8``
+     - +11.1
+     - 0
+     - +1.4 ps (FF)
+     - 0
+     - 0
+     - 36,026 die
+     - SIGNOFF PASS, 27 checks passed (``closing_2.rst``)
+   * - closing-2 (slice shift)
+     - slice
+     - layout of closing-2
+     - whole sign-off, shift configuration, ``--record``, 81 minutes at ``-j 8``
+     - +11.1
+     - 0
+     - +1.4 ps (func, FF); shift and capture +6.4 ps (FF)
+     - 0
+     - 0
+     - 36,026 die
+     - SIGNOFF PASS, 27 checks passed; 15.65 mW, IR 0.077% (``closing_2.rst``)
 
 IR maps
 -------

@@ -2,33 +2,33 @@ name,figure,value
 zvc_slice,bench_lanes,16
 zvc_slice,bench_lines_per_kcycle,250
 zvc_slice,bench_load_latency_cycles,11
-zvc_slice,cell_area_um2,10988.8
+zvc_slice,cell_area_um2,10979.6
 zvc_slice,core_area_um2,35207.5
 zvc_slice,die_area_um2,36026.2
 zvc_slice,excepted_endpoints,0
 zvc_slice,exceptions,3
-zvc_slice,hold_slack_ns,0.001337
+zvc_slice,hold_slack_ns,0.0014
 zvc_slice,period_ns,0.833
-zvc_slice,power_mw,58.7928
-zvc_slice,setup_slack_ns,0.015988
+zvc_slice,power_mw,58.7128
+zvc_slice,setup_slack_ns,0.011142
 zvc_slice,synth_cells,58407
 zvc_slice,timed_endpoints,102948
-zvc_slice,wire_length_um,609986
+zvc_slice,wire_length_um,611349
 zvc_slice_shift,bench_lanes,16
 zvc_slice_shift,bench_lines_per_kcycle,250
 zvc_slice_shift,bench_load_latency_cycles,11
-zvc_slice_shift,cell_area_um2,10988.8
+zvc_slice_shift,cell_area_um2,10979.6
 zvc_slice_shift,core_area_um2,35207.5
 zvc_slice_shift,die_area_um2,36026.2
 zvc_slice_shift,excepted_endpoints,0
 zvc_slice_shift,exceptions,3
-zvc_slice_shift,hold_slack_ns,0.001337
+zvc_slice_shift,hold_slack_ns,0.0014
 zvc_slice_shift,period_ns,0.833
-zvc_slice_shift,power_mw,15.6732
-zvc_slice_shift,setup_slack_ns,0.015988
+zvc_slice_shift,power_mw,15.6474
+zvc_slice_shift,setup_slack_ns,0.011142
 zvc_slice_shift,synth_cells,58407
 zvc_slice_shift,timed_endpoints,102948
-zvc_slice_shift,wire_length_um,609986
+zvc_slice_shift,wire_length_um,611349
 zvc_top,bench_lanes,16
 zvc_top,bench_lines_per_kcycle,250
 zvc_top,bench_load_latency_cycles,11
