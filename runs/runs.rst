@@ -537,6 +537,17 @@ wires; the others are sign-off's.
      - 0
      - 36,026 die
      - SIGNOFF PASS, 27 checks passed; 15.65 mW, IR 0.077% (``closing_2.rst``)
+   * - closing-2 (top func)
+     - top
+     - layout of closing-2 at ``0cf46ca`` (that of mux-inputs-1)
+     - whole sign-off, ``--record``, 135 minutes at ``-j 12``
+     - +19.1
+     - 0
+     - +8.2 ps (FF); slice inputs in the ``tool:`` row
+     - 0
+     - 0
+     - 187,930 die
+     - SIGNOFF OPEN on the ``tool:`` rows alone, 27 checks passed; IR 1.76%, 272.9 mW (``closing_2.rst``)
 
 IR maps
 -------
@@ -544,5 +555,7 @@ IR maps
 ``ir_slice_func.png``, ``ir_slice_shift.png``, ``ir_top_func.png`` and ``ir_top_shift.png`` show
 the static drop on VDD and VSS in mV that sign-off's IR step wrote, with the top's bump feeds or
 the slice's M6 pins and the worst point marked. ``make ir-maps`` draws them (``scripts/ir_map.py``)
-from the sign-off run folders of closing-1 (both levels in func and shift), which the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
-``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. Each title gives its run.
+from the sign-off run folders that the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
+``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. The slice's two maps and the top's func
+map come from closing-2, the top's shift map from closing-1, whose layout is the release's. Each
+title gives its run.

@@ -32,20 +32,20 @@ zvc_slice_shift,wire_length_um,611349
 zvc_top,bench_lanes,16
 zvc_top,bench_lines_per_kcycle,250
 zvc_top,bench_load_latency_cycles,11
-zvc_top,cell_area_um2,4369.31
+zvc_top,cell_area_um2,4245.3
 zvc_top,core_area_um2,185668
 zvc_top,die_area_um2,187930
-zvc_top,excepted_endpoints,4362
+zvc_top,excepted_endpoints,4390
 zvc_top,exceptions,17
-zvc_top,hold_slack_ns,-0.523799
+zvc_top,hold_slack_ns,-0.515468
 zvc_top,line_rate_pct,100
 zvc_top,max_delays_ns,5.583
 zvc_top,period_ns,0.833
-zvc_top,power_mw,272.829
-zvc_top,setup_slack_ns,0.030077
-zvc_top,synth_cells,21417
+zvc_top,power_mw,272.923
+zvc_top,setup_slack_ns,0.019066
+zvc_top,synth_cells,21259
 zvc_top,timed_endpoints,51876
-zvc_top,wire_length_um,413084
+zvc_top,wire_length_um,389591
 zvc_top_shift,bench_lanes,16
 zvc_top_shift,bench_lines_per_kcycle,250
 zvc_top_shift,bench_load_latency_cycles,11
