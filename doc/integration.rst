@@ -380,7 +380,8 @@ leaves reset only on its own edges. The sequence after power-up:
        in flight is discarded, and the table is initialized after the release, so every
        line reads as RAW. The slices stay disabled until ENABLE is written. A register
        access pending at the reset is performed after the initialization, and one
-       performed just before it may be performed a second time.
+       performed just before it may be performed a second time. ``reg_ack`` stays high
+       until ``reg_req`` falls.
    * - ``rst_cfg_n``
      - ``reg_ack`` goes low at the edge at which the reset is taken and ``reg_rdata`` one
        edge later. An access in progress may or may not be performed, so the requester
@@ -393,8 +394,9 @@ must ignore ``valid`` during their own reset, as they do when they hold ``ready`
 Taking ARESETn from a register of the chip's own, two edges after ``rst_core_n``, removes
 the overlap.
 
-While ``scan_mode`` is 1 both synchronizers are bypassed, so the tester drives the resets
-directly and a reset is taken at the first pulse of the domain's scan clock.
+While ``scan_mode`` is 1 both synchronizers are bypassed, and the tester drives the resets
+directly. A domain's ``ready`` and ``valid`` outputs are then low after the first pulse of
+its scan clock, and ``reg_ack`` follows ``rst_cfg_n`` at once.
 
 Software sequences
 ------------------

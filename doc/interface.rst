@@ -42,15 +42,15 @@ its clock after the pin falls, and *released* at the second rising edge after th
 rises. Every output of the domain changes only after a clock edge, so the NPU and the
 memory controller never see an output change between edges.
 
-Every ``ready`` and ``valid`` output of the domain, and ``reg_ack``, is low from the first
-edge after the one at which the reset is taken until the first edge after the one at
-which it is released. These outputs come from flops next to the pins, so they meet their
-output budgets. Transfers complete normally up to and including the edge after the reset
-is taken, and are then discarded with everything else in flight. From the next edge on,
-no transfer completes until the reset has been released. ``reg_ack`` may fall one edge
-earlier. While ``scan_mode`` is 1 the reset pins bypass the synchronizers, so a reset is
-taken at the first pulse of the domain's scan clock and the outputs follow one pulse
-later.
+Every ``ready`` and ``valid`` output of the domain, and ``reg_ack`` for ``rst_cfg_n``, is
+low from the first edge after the one at which the reset is taken until the first edge
+after the one at which it is released. These outputs come from flops next to the pins, so
+they meet their output budgets. Transfers complete normally up to and including the edge
+after the reset is taken, and are then discarded with everything else in flight. From the
+next edge on, no transfer completes until the reset has been released. ``reg_ack`` may
+fall one edge earlier. While ``scan_mode`` is 1 the reset pins bypass the synchronizers.
+The domain's ``ready`` and ``valid`` outputs are then low after the first pulse of its
+scan clock, and ``reg_ack`` follows ``rst_cfg_n`` at once.
 
 Line format
 -----------
@@ -266,8 +266,9 @@ lanes and 200 cycles at 16 lanes. Stores keep full rate while the write latency 
 beat to B) is at most 40 cycles at 32 lanes and 100 cycles at 16 lanes. Longer latencies
 are served correctly at a lower rate.
 
-A load's latency from its first R beat to the first beat on ``ld_data`` is at most 11
-cycles when the line is at the head of the reorder buffer and ``ld_ready`` is high.
+A load's latency is at most 11 cycles when the line is at the head of the reorder buffer
+and ``ld_ready`` is high. It is counted from the ``clk_core`` edge at which the first R
+beat is transferred to the edge at which the first ``ld_data`` beat is transferred.
 
 Offset table
 ------------
@@ -302,7 +303,8 @@ four-phase handshake.
    * - ``reg_req``
      - in
      - 1
-     - request, held high until ``reg_ack`` is high, then low
+     - request, held high until ``reg_ack`` is high, then low. ``reg_req`` may stay high
+       any number of cycles after ``reg_ack`` rises.
    * - ``reg_ack``
      - out
      - 1
@@ -326,9 +328,10 @@ four-phase handshake.
 
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` must be stable from the rising edge of
 ``clk_cfg`` at which ``reg_req`` is first seen high until ``reg_ack`` is seen high. A new
-request may start once ``reg_ack`` has been seen low. An access takes about three
-``clk_cfg`` cycles. Reads of unmapped addresses return 0, and writes to them are ignored
-but acknowledged.
+request may start once ``reg_ack`` has been seen low. With the core domain out of reset
+and the table not being initialized, ``reg_ack`` is high after the third rising edge of
+``clk_cfg`` that follows the one at which ``reg_req`` is first seen high. Reads of unmapped
+addresses return 0, and writes to them are ignored but acknowledged.
 
 The register file lives in ``clk_core``. The access is performed there only while the
 core domain is out of reset and the table is not being initialized, so an access during
@@ -368,13 +371,15 @@ either completes after it.
      - [3:0] write error of slice s, [11:8] read error of slice s
      - W1C
      - 0
-     - set by a B or R response other than OKAY
+     - set by a B or R response other than OKAY, at most four ``clk_core`` cycles after
+       the response's handshake. A new error wins over a W1C write of its bit in the
+       same cycle.
    * - ``0x10 + 8s``
      - BASE_LO[s]
      - [31:7] address bits 31:7
      - RW
      - 0
-     - bits 6:0 read 0
+     -
    * - ``0x14 + 8s``
      - BASE_HI[s]
      - [7:0] address bits 39:32
@@ -405,6 +410,8 @@ either completes after it.
      - RO
      - 0
      - VALID is cleared by a write to TABLE_INDEX and set when the code has been read
+
+Bits not listed read 0, and writes to them are ignored.
 
 BASE registers may be changed only while their slice is disabled and idle. The slice
 takes BASE when it accepts a request, so a change at another time leaves the address of
@@ -440,7 +447,8 @@ accesses wait while the table is initialized.
 
 A read of the table through TABLE_INDEX can meet updates of the same word. It returns
 the code that the line had at some cycle between the write of TABLE_INDEX and the
-setting of VALID; which one is free.
+setting of VALID; which one is free. A read requested while the march or a table
+initialization runs is made after it ends.
 
 Reset of one domain alone
 -------------------------
@@ -457,7 +465,7 @@ Reset of one domain alone
        the slices stay disabled until ENABLE is written, and every line reads as RAW.
        An access of the register port that is pending at the reset is performed once the
        initialization has ended; one that was performed just before the reset may be
-       performed a second time.
+       performed a second time. ``reg_ack`` stays high until ``reg_req`` falls.
    * - ``rst_cfg_n`` alone
      - ``reg_ack`` goes low at the edge at which the reset is taken and ``reg_rdata`` one
        edge later. An access in progress may or may not be

@@ -42,3 +42,19 @@ check-bump-sources: $(zvc_top_DIR)/2_pdn.odb scripts/bump_sources.py
 	python3 scripts/bump_sources.py $(zvc_top_DIR)/bumps.txt $(zvc_top_DIR)/bump_sources.toml
 	cmp $(zvc_top_DIR)/bump_sources.toml signoff/zvc_top_bumps.toml || \
 	  { echo "signoff/zvc_top_bumps.toml is out of date: copy $(zvc_top_DIR)/bump_sources.toml over it"; false; }
+
+# A copy of the top's database with delay cells added under the test-mode hold stage's names, to
+# 11% of the cell area, must fail the hold-cell rule, and no other rule.
+CELLS_CASE_DIR ?= build/cells_cases
+
+.PHONY: check-cells-cases
+check-cells-cases: $(zvc_top_CHECK_DB) tests/cases/cells/added_hold.tcl scripts/check_cells.tcl
+	mkdir -p $(CELLS_CASE_DIR)
+	CASE_SOURCE_DB=$< CASE_DB=$(CELLS_CASE_DIR)/added_hold.odb \
+	  $(call pnr_script,zvc_top,tests/cases/cells/added_hold.tcl) > $(CELLS_CASE_DIR)/added_hold_edit.log 2>&1 \
+	  || { tail -5 $(CELLS_CASE_DIR)/added_hold_edit.log; false; }
+	@if $(MAKE) --no-print-directory check-cells-zvc_top zvc_top_CHECK_DB=$(CELLS_CASE_DIR)/added_hold.odb \
+	  > $(CELLS_CASE_DIR)/added_hold.log 2>&1; then echo "added_hold: passed, not caught"; exit 1; fi
+	@grep -q '^1 checks failed' $(CELLS_CASE_DIR)/added_hold.log \
+	  && grep '^FAIL [0-9]* hold cells, .* of the cell area, under 10%' $(CELLS_CASE_DIR)/added_hold.log \
+	  || { grep -E '^(FAIL|Error)|checks failed' $(CELLS_CASE_DIR)/added_hold.log; echo "added_hold: not the hold-cell failure alone"; exit 1; }

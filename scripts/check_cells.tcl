@@ -34,9 +34,12 @@ foreach inst [$block getInsts] {
     dict incr flavors other
   }
 
-  # Hold repair names every buffer and delay cell it inserts hold<n>, and marks it as a timing
-  # cell. Setup repair and the port buffers use other prefixes.
-  if {[regexp {(^|/)hold\d+$} [$inst getName]] && [$inst getSourceType] eq "TIMING"} {
+  # Every cell that a hold repair inserts counts. Timing repair names its cells hold<n> and marks
+  # them as timing cells, and the test-mode hold stage names its delay cells test_hold<n>. Delay
+  # cells serve only hold, so each one counts wherever it stands, a resized port buffer too.
+  set name [$inst getName]
+  if {([regexp {(^|/)hold\d+$} $name] && [$inst getSourceType] eq "TIMING")
+      || [regexp {(^|/)test_hold\d*$} $name] || [string match HB* [$master getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
     dict incr hold_masters [$master getName]
