@@ -9,6 +9,7 @@ module zvc_tb;
   logic rst_cfg_n = 1'b0;
   real  period_ns = 0.833;
   bit   clocks_on = 1'b1;
+  localparam real CFG_PERIOD_NS = 10.0;
 
   // REGISTER PORT AND TEST PINS
   logic                   reg_req = 1'b0;
@@ -188,8 +189,8 @@ module zvc_tb;
   initial begin
     #(3.137);
     while (clocks_on) begin
-      #(5.0) clk_cfg = 1'b1;
-      #(5.0) clk_cfg = 1'b0;
+      #(CFG_PERIOD_NS / 2.0) clk_cfg = 1'b1;
+      #(CFG_PERIOD_NS / 2.0) clk_cfg = 1'b0;
     end
   end
 
@@ -1201,6 +1202,166 @@ module zvc_tb;
     final_checks();
   endtask
 
+  // REGISTER PORT ACROSS A CORE RESET
+  localparam int ACK_EDGES = 3;
+  localparam int HOLD_EDGES = 25;
+  localparam int ACK_TIMEOUT_EDGES = 200;
+  localparam int ACK_FALL_EDGES = 60;
+  localparam int QUIET_EDGES = 8;
+
+  task automatic write_across_reset(int delay, bit [31:0] value);
+    int    release_cycle;
+    string what;
+
+    what = $sformatf("BASE_LO[1] written from %0d cycles into a core reset", delay);
+    @(posedge clk_core);
+    #(period_ns * 0.3);
+    rst_core_n = 1'b0;
+    fork
+      begin
+        wait_cycles(delay);
+        write_register(reg_base_lo(1), value);
+      end
+      begin
+        wait_cycles(30);
+        #(period_ns * 0.3);
+        rst_core_n = 1'b1;
+        release_cycle = core_cycle + 2;
+      end
+    join
+    if (register_ack_cycle < release_cycle + INIT_CYCLES) begin
+      fail($sformatf("%s: acknowledged at cycle %0d, before the initialization after release at %0d ended",
+                     what, register_ack_cycle, release_cycle));
+    end
+    expect_register(reg_base_lo(1), value, what);
+  endtask
+
+  // offset counts clk_core cycles from the clk_cfg edge that should raise reg_ack. With
+  // switch_pins the requester moves the pins to a write of BASE_LO[2] once it sees reg_ack, as
+  // the protocol allows, and that write must never be performed.
+  task automatic read_across_reset(int offset, bit switch_pins);
+    bit [31:0] index;
+    bit [31:0] first_data;
+    bit [31:0] held_data;
+    int        edges;
+    int        ack_edge;
+    bit        ack_high;
+    bit        ack_fell;
+    bit        ack_rose;
+    bit        data_moved;
+    string     what;
+
+    what = $sformatf("read of TABLE_INDEX%s, core reset %0d cycles from reg_ack",
+                     switch_pins ? " with the pins then on a write" : "", offset);
+    index = {14'b0, 2'(stimulus.next()), 3'b0, 13'(stimulus.next())};
+    write_register(REG_TABLE_INDEX, index);
+
+    ack_edge = 0;
+    ack_high = 1'b0;
+    ack_fell = 1'b0;
+    data_moved = 1'b0;
+    first_data = '0;
+    held_data = '0;
+    fork
+      begin
+        cfg_step();
+        reg_write = 1'b0;
+        reg_addr = REG_TABLE_INDEX;
+        reg_wdata = stimulus.next();
+        reg_req = 1'b1;
+        cfg_step();
+        for (edges = 1; ack_edge == 0 ? edges <= ACK_TIMEOUT_EDGES : edges <= ack_edge + HOLD_EDGES; edges++) begin
+          cfg_step();
+          if (reg_ack === 1'b1 && !ack_high) begin
+            held_data = reg_rdata;
+            if (ack_edge == 0) begin
+              ack_edge = edges;
+              first_data = reg_rdata;
+              if (switch_pins) begin
+                reg_write = 1'b1;
+                reg_addr = reg_base_lo(2);
+                reg_wdata = 32'hDEAD_0000;
+              end
+            end
+          end else if (reg_ack === 1'b1 && reg_rdata !== held_data) begin
+            data_moved = 1'b1;
+          end else if (reg_ack !== 1'b1 && ack_high) begin
+            ack_fell = 1'b1;
+          end
+          ack_high = reg_ack === 1'b1;
+        end
+        reg_req = 1'b0;
+      end
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge clk_cfg);
+        #(ACK_EDGES * CFG_PERIOD_NS + offset * period_ns);
+        @(posedge clk_core);
+        #(period_ns * 0.3);
+        rst_core_n = 1'b0;
+        wait_cycles(5);
+        rst_core_n = 1'b1;
+      end
+    join
+
+    // reg_req low, pins left as they are
+    // The watch lasts at least QUIET_EDGES, so that an access performed as reg_req fell is
+    // acknowledged before BASE_LO[2] is read.
+    ack_rose = 1'b0;
+    for (edges = 0; edges < QUIET_EDGES || (reg_ack === 1'b1 && edges < ACK_FALL_EDGES); edges++) begin
+      cfg_step();
+      if (reg_ack === 1'b1 && !ack_high) begin
+        ack_rose = 1'b1;
+        held_data = reg_rdata;
+      end else if (reg_ack === 1'b1 && reg_rdata !== held_data) begin
+        data_moved = 1'b1;
+      end
+      ack_high = reg_ack === 1'b1;
+    end
+
+    if (ack_edge == 0) begin
+      fail($sformatf("%s: reg_ack not seen within %0d edges of clk_cfg", what, ACK_TIMEOUT_EDGES));
+    end else if (offset >= 0 && ack_edge != ACK_EDGES) begin
+      fail($sformatf("%s: reg_ack rose after edge %0d of clk_cfg, expected %0d", what, ack_edge, ACK_EDGES));
+    end
+    if (ack_edge != 0 && first_data !== index && (offset >= 0 || first_data !== 0)) begin
+      fail($sformatf("%s: TABLE_INDEX read %h, expected %h", what, first_data, index));
+    end
+    if (ack_fell) begin
+      fail($sformatf("%s: reg_ack fell while reg_req was high", what));
+    end
+    if (data_moved) begin
+      fail($sformatf("%s: reg_rdata changed while reg_ack was high", what));
+    end
+    if (ack_rose) begin
+      fail($sformatf("%s: reg_ack rose after reg_req fell", what));
+    end
+    if (reg_ack === 1'b1) begin
+      fail($sformatf("%s: reg_ack still high %0d edges after reg_req fell", what, ACK_FALL_EDGES));
+    end
+    if (switch_pins) begin
+      expect_register(reg_base_lo(2), 0, $sformatf("%s: BASE_LO[2]", what));
+    end
+  endtask
+
+  task automatic run_reset_reg_ack();
+    int delays [6] = '{2, 12, 60, 140, 220, 250};
+
+    // writes that wait through the reset and the initialization after it
+    foreach (delays[i]) begin
+      write_across_reset(delays[i], {25'(stimulus.next()) | 25'h1, 7'b0});
+    end
+
+    // a held read against a core reset from before its acknowledge to long after it
+    for (int offset = -32; offset <= 100; offset += 4) begin
+      read_across_reset(offset, 1'b1);
+    end
+    for (int offset = -32; offset <= 100; offset += 12) begin
+      read_across_reset(offset, 1'b0);
+    end
+    final_checks();
+  endtask
+
   // REGISTERS
   task automatic run_regs();
     bit [7:0]  unmapped [7] = '{8'h58, 8'h5C, 8'h60, 8'h7C, 8'h80, 8'hC4, 8'hFC};
@@ -1548,6 +1709,153 @@ module zvc_tb;
     final_checks(0, expected, 1'b1);
   endtask
 
+  // CLEAR AND BIST AT THE END OF AN INITIALIZATION
+  // March C- makes ten accesses to each of 256 addresses, then drains for ten cycles.
+  localparam int MARCH_CYCLES = 10 * BANK_WORDS + 10;
+
+  function automatic bit [31:0] operation_bit(bit bist);
+    return bist ? BIST_START : TABLE_CLEAR;
+  endfunction
+
+  function automatic string operation_name(bit bist);
+    return bist ? "BIST" : "clear";
+  endfunction
+
+  // A second write that waited for the initialization is performed as it ends, with no
+  // operation pending or running, so its operation must start. Up to four clk_cfg cycles pass
+  // between a performed access and the requester seeing reg_ack, hence the slack.
+  task automatic operation_at_init_end(bit first_bist, bit second_bist, int delay, inout int met,
+                                       inout bit bist_ran);
+    bit [31:0] control;
+    bit [31:0] status;
+    int        first_ack;
+    int        start;
+    int        second_ack;
+    int        cleared_ack;
+    int        reopen;
+    int        slack;
+    int        accepted [SLICES];
+    bit        waited;
+    bit        bit_seen;
+    bit        busy_seen;
+    string     what;
+
+    what = $sformatf("%s, then %s %0d cycles after its acknowledge", operation_name(first_bist),
+                     operation_name(second_bist), delay);
+    slack = int'(4 * CFG_PERIOD_NS / period_ns);
+    for (int s = 0; s < SLICES; s++) begin
+      cfg[s].init_expected = 1'b1;
+      accepted[s] = stats[s].loads_accepted;
+    end
+    write_register(REG_CTRL, 32'hF | operation_bit(first_bist));
+    first_ack = register_ack_cycle;
+    bist_ran |= first_bist;
+
+    // one load a slice waits at its port through both operations
+    at_negedge();
+    for (int s = 0; s < SLICES; s++) begin
+      push_load(s, stimulus.range(0, LINES - 1));
+    end
+
+    wait_cycles(first_ack + delay - core_cycle);
+    start = core_cycle;
+    write_register(REG_CTRL, 32'hF | operation_bit(second_bist));
+    second_ack = register_ack_cycle;
+
+    // an access that is not held back completes within five clk_cfg cycles of the call
+    waited = second_ack - start > int'(6 * CFG_PERIOD_NS / period_ns);
+
+    bit_seen = 1'b0;
+    busy_seen = 1'b0;
+    for (int poll = 0; poll < 100; poll++) begin
+      read_register(REG_CTRL, control);
+      if (control[9:8] == 2'b00) begin
+        break;
+      end
+      bit_seen |= control[second_bist ? 9 : 8];
+      read_register(REG_STATUS, status);
+      busy_seen |= status[9];
+    end
+    cleared_ack = register_ack_cycle;
+    wait_quiet(3000, what);
+    if (control[9:8] != 2'b00) begin
+      fail($sformatf("%s: CTRL %h, still busy after 100 polls", what, control));
+      return;
+    end
+
+    if (waited) begin
+      met++;
+      if (second_bist && !busy_seen) begin
+        fail($sformatf("%s: the write waited for the initialization and BIST never ran (CTRL.BIST_START %s)",
+                       what, bit_seen ? "read 1" : "never read 1"));
+        return;
+      end
+      if (!second_bist && !bit_seen && cleared_ack - second_ack < INIT_CYCLES - slack) begin
+        fail($sformatf("%s: the write waited for the initialization and no second clear ran (CTRL.TABLE_CLEAR read 0 %0d cycles after the acknowledge)",
+                       what, cleared_ack - second_ack));
+        return;
+      end
+      reopen = second_ack + INIT_CYCLES - slack;
+    end else begin
+      reopen = first_ack + INIT_CYCLES - slack;
+    end
+    bist_ran |= busy_seen;
+
+    // the ports stay closed through the last initialization
+    for (int s = 0; s < SLICES; s++) begin
+      if (stats[s].loads_accepted != accepted[s] + 1) begin
+        fail($sformatf("%s: slice %0d took %0d loads, expected 1", what, s, stats[s].loads_accepted - accepted[s]));
+      end else if (stats[s].load_accept_cycle < reopen) begin
+        fail($sformatf("%s: slice %0d took its load at cycle %0d, before the initialization ended (not before %0d)",
+                       what, s, stats[s].load_accept_cycle, reopen));
+      end
+    end
+    expect_register(REG_CTRL, 32'hF, what);
+    expect_register(REG_STATUS, 32'hF | (bist_ran ? BIST_DONE : 0), what);
+    expect_register(REG_BIST_FAIL, 0, what);
+  endtask
+
+  task automatic run_op_after_init();
+    int clear_delays [5] = '{0, 60, 120, 180, 240};
+    int bist_delays [4] = '{20, 60, 140, 220};
+    int march_delays [2] = '{40, 180};
+    int met [4];
+    bit bist_ran;
+
+    set_latency_all(20, 40, 5, 10);
+    program_bases();
+    set_enable(4'hF);
+    bist_ran = 1'b0;
+    met = '{0, 0, 0, 0};
+
+    // second request during the initialization of a clear
+    foreach (bist_delays[i]) begin
+      operation_at_init_end(1'b0, 1'b1, bist_delays[i], met[1], bist_ran);
+    end
+    foreach (clear_delays[i]) begin
+      operation_at_init_end(1'b0, 1'b0, clear_delays[i], met[0], bist_ran);
+    end
+
+    // second request during the initialization that ends BIST
+    foreach (march_delays[i]) begin
+      operation_at_init_end(1'b1, 1'b1, MARCH_CYCLES + march_delays[i], met[3], bist_ran);
+    end
+    foreach (march_delays[i]) begin
+      operation_at_init_end(1'b1, 1'b0, MARCH_CYCLES + march_delays[i], met[2], bist_ran);
+    end
+
+    // met is indexed by {first is BIST, second is BIST}
+    $display("second writes that waited for an initialization: %0d clear-clear, %0d clear-BIST, %0d BIST-clear, %0d BIST-BIST",
+             met[0], met[1], met[2], met[3]);
+    foreach (met[pair]) begin
+      if (met[pair] == 0) begin
+        fail($sformatf("no %s request waited for the initialization that ends %s",
+                       operation_name(pair[0]), operation_name(pair[1])));
+      end
+    end
+    final_checks(0, 0, bist_ran);
+  endtask
+
   // AXI ERROR RESPONSES
   task automatic axi_error_phase(int operations, bit [31:0] expected_min, string what);
     bit [31:0] expected;
@@ -1813,7 +2121,7 @@ module zvc_tb;
 
     case (test_name)
       "workload", "bist": arm_watchdog(40.0);
-      "backpressure", "hazards", "regs": arm_watchdog(60.0);
+      "backpressure", "hazards", "regs", "reset_reg_ack", "op_after_init": arm_watchdog(60.0);
       default: arm_watchdog(25.0);
     endcase
 
@@ -1830,9 +2138,11 @@ module zvc_tb;
       "hazards": run_hazards();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
+      "reset_reg_ack": run_reset_reg_ack();
       "regs": run_regs();
       "bist": run_bist();
       "bist_fault": run_bist_fault();
+      "op_after_init": run_op_after_init();
       "axi_err": run_axi_err();
       "backpressure": run_backpressure();
       "shift": run_shift();
