@@ -108,7 +108,9 @@
       "+test=bist_fault +ram_fault=1.u_macro",
       "+test=axi_err",
       "+test=backpressure",
-      "+test=shift"
+      "+test=shift",
+      "+test=reset_reg_ack",
+      "+test=op_after_init"
     ]
   },
   "spec": "doc/interface.rst",
