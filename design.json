@@ -108,9 +108,7 @@
       "+test=bist_fault +ram_fault=1.u_macro",
       "+test=axi_err",
       "+test=backpressure",
-      "+test=shift",
-      "+test=reset_reg_ack",
-      "+test=op_after_init"
+      "+test=shift"
     ]
   },
   "spec": "doc/interface.rst",

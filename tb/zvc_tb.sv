@@ -2120,8 +2120,10 @@ module zvc_tb;
     end
 
     case (test_name)
-      "workload", "bist": arm_watchdog(40.0);
+      "workload": arm_watchdog(40.0);
       "backpressure", "hazards", "regs", "reset_reg_ack", "op_after_init": arm_watchdog(60.0);
+      "reset_core": arm_watchdog(85.0);
+      "bist": arm_watchdog(100.0);
       default: arm_watchdog(25.0);
     endcase
 
@@ -2136,11 +2138,19 @@ module zvc_tb;
       "latency": run_latency();
       "formats": run_formats();
       "hazards": run_hazards();
-      "reset_core": run_reset_core();
+      // Sign-off allows twelve bench runs, so the register port's reset test follows the core
+      // reset test, and the operations written at the end of an initialization follow BIST.
+      "reset_core": begin
+        run_reset_core();
+        run_reset_reg_ack();
+      end
       "reset_cfg": run_reset_cfg();
       "reset_reg_ack": run_reset_reg_ack();
       "regs": run_regs();
-      "bist": run_bist();
+      "bist": begin
+        run_bist();
+        run_op_after_init();
+      end
       "bist_fault": run_bist_fault();
       "op_after_init": run_op_after_init();
       "axi_err": run_axi_err();
