@@ -60,9 +60,13 @@ module zvc_reg_port
   end
 
   // REQUEST INTO CLK_CORE
+  // The handshake's core side is kept out of the core reset, so that a core
+  // reset neither drops reg_ack nor takes a request again that was already
+  // served. It clears once the request falls, and rst_cfg_n clears it
+  // through req_pin_q.
   zvc_sync u_req_sync (
     .clk   (clk_core),
-    .rst_n (rst_core_n),
+    .rst_n (1'b1),
     .d     (req_pin_q),
     .q     (req_core)
   );
@@ -76,14 +80,12 @@ module zvc_reg_port
   assign acc_addr = addr_core_q;
   assign acc_wdata = wdata_core_q;
 
+  // An access counts as done only outside the core reset, because the
+  // register file ignores it there. A taken access then waits for the
+  // initialization that follows the reset.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
-      taken_q <= 1'b0;
-      done_q <= 1'b0;
-    end else begin
-      taken_q <= req_core;
-      done_q <= req_core && (done_q || acc_valid);
-    end
+    taken_q <= req_core;
+    done_q <= req_core && (done_q || (acc_valid && rst_core_n));
   end
 
   always_ff @(posedge clk_core) begin

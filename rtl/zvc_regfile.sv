@@ -98,6 +98,7 @@ module zvc_regfile
   logic                               write_index;
   logic                               quiet;
   logic                               go;
+  logic                               op_idle;
   logic [REG_DATA_W-1:0]              read_value;
 
   assign write = acc_valid && acc_write;
@@ -138,20 +139,25 @@ module zvc_regfile
   assign bist_start = go && op_bist_q;
   assign init_start = (go && !op_bist_q) || (op_q == OP_BIST && bist_done);
 
+  // The last cycle of an initialization counts as idle. An access that
+  // waited for the initialization is performed in that cycle, and a CTRL
+  // write there must start its operation.
+  assign op_idle = op_q == OP_IDLE || (op_q == OP_INIT && !init_busy);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       op_q <= OP_IDLE;
       op_bist_q <= 1'b0;
       settle_q <= '0;
+    end else if (op_idle) begin
+      op_q <= OP_IDLE;
+      settle_q <= '0;
+      if (write_ctrl && (acc_wdata[8] || acc_wdata[9])) begin
+        op_q <= OP_PENDING;
+        op_bist_q <= acc_wdata[9];
+      end
     end else begin
       case (op_q)
-        OP_IDLE: begin
-          settle_q <= '0;
-          if (write_ctrl && (acc_wdata[8] || acc_wdata[9])) begin
-            op_q <= OP_PENDING;
-            op_bist_q <= acc_wdata[9];
-          end
-        end
         OP_PENDING: begin
           settle_q <= quiet ? settle_q + 1'b1 : '0;
           if (go) begin
@@ -163,11 +169,7 @@ module zvc_regfile
             op_q <= OP_INIT;
           end
         end
-        default: begin
-          if (!init_busy) begin
-            op_q <= OP_IDLE;
-          end
-        end
+        default: ;
       endcase
     end
   end
@@ -308,8 +310,8 @@ module zvc_regfile
     case (acc_addr)
       WORD_CTRL: begin
         read_value[SLICES-1:0] = enable_q;
-        read_value[8] = op_q != OP_IDLE && !op_bist_q;
-        read_value[9] = op_q != OP_IDLE && op_bist_q;
+        read_value[8] = !op_idle && !op_bist_q;
+        read_value[9] = !op_idle && op_bist_q;
       end
       WORD_STATUS: begin
         read_value[SLICES-1:0] = idle_q;
