@@ -418,7 +418,41 @@ bump is a set of source points on the straps under its pad.
 The requirement counts 4 mW for each ``fakeram7_64x256`` and 2.5 mW for each
 ``fakeram_256x64`` at full rate, and 0.2 mW each in shift. Each macro's Liberty power in
 each mode is compared with these figures and only a shortfall is added as macro power,
-so that no macro is counted twice.
+so that no macro is counted twice. Both macros have the same Liberty power: 1.345 pJ at
+each clock edge and 128.9 uW of leakage. Neither clock is gated, so each macro takes about
+3.4 mW at 1.2 GHz and 0.8 mW at the 250 MHz scan clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Mode
+     - Requirement
+     - Liberty
+     - Added
+   * - ``fakeram7_64x256``
+     - func
+     - 4 mW
+     - 3.4 mW
+     - 0.6 mW
+   * - ``fakeram7_64x256``
+     - shift
+     - 0.2 mW
+     - 0.8 mW
+     - none
+   * - ``fakeram_256x64``
+     - func
+     - 2.5 mW
+     - 3.4 mW
+     - none
+   * - ``fakeram_256x64``
+     - shift
+     - 0.2 mW
+     - 0.8 mW
+     - none
+
+The slice's runs carry the ROB macros' shortfall, and the top counts each slice at the
+power of the slice's own run in the same mode.
 
 Cells
 ~~~~~
