@@ -11,7 +11,7 @@ CORR_COUNT ?= 3000
 CORR_SIGNOFF_SDC ?=
 CORR_CODE_slow := SS
 CORR_CODE_fast := FF
-CORR_SETTINGS_zvc_slice := signoff/zvc_slice.toml
+CORR_SETTINGS_zvc_slice := signoff/zvc_slice_base.toml
 CORR_SETTINGS_zvc_top := signoff/zvc_top_base.toml
 
 # $(call correlation_piece,LEVEL,MODE,CORNER)
