@@ -97,7 +97,7 @@ Findings
      - medium
      - Each macro's Liberty power is compared with the requirement's figure in each
        mode, and only a shortfall is added.
-     - IR derivation in the plan; the slice's power report gives 13.7 mW for its four macros in the workload (run signoff-1); the comparison with the requirement's figures in each mode is not yet made
+     - IR derivation in the plan, with the comparison in each mode; the slice's func configuration adds 0.6 mW to each ROB macro, and its four macros count 16.1 mW in the workload (run closing-3)
    * - R12
      - With the macro band at mid-height the north region was 36.7 um, too little for
        the three cross-lane shifters.

@@ -548,6 +548,39 @@ wires; the others are sign-off's.
      - 0
      - 187,930 die
      - SIGNOFF OPEN on the ``tool:`` rows alone, 27 checks passed; IR 1.76%, 272.9 mW (``closing_2.rst``)
+   * - closing-3 (flow)
+     - both
+     - ``6782922`` (register port and file repairs)
+     - GDS and views, 11 minutes
+     - slice +11.0, top +13.1
+     - 0
+     - slice +1.3 ps, top +8.5 ps
+     - 
+     - 
+     - 36,026 and 187,930 die
+     - The slice's layout is closing-2's; the top's is new with the repaired RTL (``closing_3.rst``)
+   * - closing-3 (slice func)
+     - slice
+     - layout of closing-3
+     - whole sign-off, ``--record``, 74 minutes at ``-j 10``
+     - +11.1
+     - 0
+     - +1.4 ps (FF)
+     - 0
+     - 0
+     - 36,026 die
+     - SIGNOFF PASS, 28 checks passed; 61.11 mW with the ROB macros' shortfall, IR 0.28% (``closing_3.rst``)
+   * - closing-3 (top func)
+     - top
+     - layout of closing-3
+     - whole sign-off, ``--record``, 146 minutes at ``-j 11``
+     - +12.6
+     - 0
+     - +8.3 ps (FF); slice inputs in the ``tool:`` row
+     - 0
+     - 0
+     - 187,930 die
+     - SIGNOFF OPEN on the ``tool:`` rows alone, 28 checks passed; IR 1.75%, 285.1 mW (``closing_3.rst``)
 
 IR maps
 -------
@@ -556,6 +589,6 @@ IR maps
 the static drop on VDD and VSS in mV that sign-off's IR step wrote, with the top's bump feeds or
 the slice's M6 pins and the worst point marked. ``make ir-maps`` draws them (``scripts/ir_map.py``)
 from the sign-off run folders that the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
-``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. The slice's two maps and the top's func
-map come from closing-2, the top's shift map from closing-1, whose layout is the release's. Each
+``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. The two func maps come from closing-3,
+the slice's shift map from closing-2 and the top's from closing-1, whose layout is the release's. Each
 title gives its run.

@@ -9,7 +9,7 @@ zvc_slice,excepted_endpoints,0
 zvc_slice,exceptions,3
 zvc_slice,hold_slack_ns,0.0014
 zvc_slice,period_ns,0.833
-zvc_slice,power_mw,58.7128
+zvc_slice,power_mw,61.1128
 zvc_slice,setup_slack_ns,0.011142
 zvc_slice,synth_cells,58407
 zvc_slice,timed_endpoints,102948
@@ -32,20 +32,20 @@ zvc_slice_shift,wire_length_um,611349
 zvc_top,bench_lanes,16
 zvc_top,bench_lines_per_kcycle,250
 zvc_top,bench_load_latency_cycles,11
-zvc_top,cell_area_um2,4245.3
+zvc_top,cell_area_um2,4343.4
 zvc_top,core_area_um2,185668
 zvc_top,die_area_um2,187930
-zvc_top,excepted_endpoints,4390
+zvc_top,excepted_endpoints,4340
 zvc_top,exceptions,17
-zvc_top,hold_slack_ns,-0.515468
+zvc_top,hold_slack_ns,-0.50894
 zvc_top,line_rate_pct,100
 zvc_top,max_delays_ns,5.583
 zvc_top,period_ns,0.833
-zvc_top,power_mw,272.923
-zvc_top,setup_slack_ns,0.019066
-zvc_top,synth_cells,21259
+zvc_top,power_mw,285.066
+zvc_top,setup_slack_ns,0.012574
+zvc_top,synth_cells,21301
 zvc_top,timed_endpoints,51876
-zvc_top,wire_length_um,389591
+zvc_top,wire_length_um,391372
 zvc_top_shift,bench_lanes,16
 zvc_top_shift,bench_lines_per_kcycle,250
 zvc_top_shift,bench_load_latency_cycles,11

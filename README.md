@@ -18,101 +18,122 @@ south. The routed slice is in `runs/final_slice.png`.
 ## Targets and results
 
 Release 1.0 is commit `9863f31` (`runs/release_1_0.rst`), with the design files of `ac2b7ae` and
-the results of run closing-1 (`runs/closing_1.rst`). Figures below come from run closing-2 unless
-the last column names another run: `make signoff` in its parts from a clean clone with an empty
-build folder, on the layouts that this checkout builds (`runs/closing_2.rst`). The clone was made
-of `a2c3f07`; before the top's part it was brought to `0cf46ca`, which adds the clock mux input
-buffers of run mux-inputs-1 and leaves every slice file as it was. The top's shift configuration
-has not run on these layouts, so its figures are closing-1's, on the release's layout. The RTL is
-the frozen `37e0fbb` with the datapath assertions of `957242c`, which synthesis drops. Bench
-figures are from the testbench at `6d899b1`, as sign-off ran it in closing-2.
+the results of run closing-1 (`runs/closing_1.rst`). Figures below come from run closing-3 unless
+the last column names another run: the parts of `make signoff` that fitted one session, with an
+empty build folder, on the layouts that this checkout builds (`runs/closing_3.rst`). Its design
+files are those of `11d6efb`: the RTL of `6782922`, which repairs the register port across a core
+reset and an operation written at the end of an initialization, the bench of `ba6a7db`, and the
+sign-off power settings of `b7074d0`. The two shift configurations have not run on these layouts
+and settings, so their rows name the earlier runs, on other RTL.
 
 | Target | Requirement | Measured | Status | Run |
 |---|---|---|---|---|
 | Compaction lanes | 16 to 32 | 16 | met | first synthesis |
-| Line rate, lowest of 8 streams | at least 99.5% of LANES/64 lines a cycle | 250.0 lines per kcycle (100%) | met | bench `workload`, closing-2 |
-| Load latency, first R beat to first half-line | at most 11 cycles | 11 | met | bench `latency`, closing-2 |
-| Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +11.1 ps; top +19.1 ps | met | closing-2 |
-| Hold, func | no negative slack | slice +1.4 ps (FF); top +8.2 ps (FF) | met | closing-2 |
-| Setup and hold, shift and capture | no negative slack | slice: setup +1,968 ps, hold +6.4 ps (FF); top: setup +579 ps (the output `reg_ack`), hold at its own registers +18.9 ps in shift and capture (FF), slice inputs in the `tool:` row | slice met, top open on the `tool:` row | closing-2 |
-| `clk_core` skew across the hierarchy | at most 100 ps | 42.1 ps at SS, 33.7 ps at FF, over 67,559 clock pins | met | `check-flat-timing`, closing-2 |
-| Flat timing, every mode and corner | no negative slack | every mode passes at SS and FF: func setup +9.11 ps, hold +8.22 ps (FF); shift and capture hold +11.05 ps (FF) | met | `check-flat-timing`, closing-2 |
-| Flow against sign-off, worst 100 endpoints | within 2 ps | every endpoint within 2 ps but outputs whose delay counts from a register in the test modes, where the flow is the more pessimistic: slice within 0.13 ps but 13 `tbl_lk_line` outputs at FF (up to 15.0 ps); top within 1.93 ps but `reg_ack` (58.1 ps at SS, 29.4 ps at FF) | open on those outputs | `correlate-LEVEL`, closing-2 (slice), mux-inputs-1 (top, same layout) |
-| SLVT share at each level | at most 32% | slice 6.0%, top 17.3% | met | `check-cells`, closing-2 |
-| Hold buffers at each level | under 10% of cell area | slice 2.50%, top 2.79% | met | `check-cells`, closing-2 |
-| Slice outline | 1.2:1 at 46% utilization, 35,700 to 36,400 um2 | 173.3 x 207.9 um (36,026 um2) | met | closing-2 |
-| Top outline, channels and edge strips | at most 12 um, at most 189,000 um2 | 820.8 x 229.0 um (187,930 um2); channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan`, closing-2 |
-| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.27% on VDD, 0.28% on VSS (58.71 mW); top 1.76% on VDD, 1.26% on VSS (272.9 mW) | met | closing-2 |
-| Static IR drop, shift | as above | slice 0.077% on VDD, 0.058% on VSS (15.65 mW), closing-2; top 0.40% on VDD, 0.36% on VSS (73.5 mW), closing-1 | met | closing-2, closing-1 |
-| Cells, estimates | 24,000 a slice, 14,000 at the top | 58,407 and 21,259 after synthesis (ceilings 72,000 and 42,000) | above estimate | closing-2 |
-| No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop`, closing-2 |
-| Scan shift and capture through every chain | simulation on the final netlists, capture against the synthesized netlist | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through (67,612 flops), 8 captures of each of the five levels | met | `check-scan-zvc_slice`, `check-scan-zvc_top`, closing-2 |
-| BIST on the final netlists | passes | every gate-simulation run passes at both levels (24 of 24 at the top) | met | closing-2 |
-| Mutants caught, each level | 26 of 30 and 14 of 20 in control | slice 30 and 18; top 29 and 19 | met | closing-2 |
-| Coverage, each level | 90% of lines and branches | 100% of lines and branches at both levels | met | closing-2 |
+| Line rate, lowest of 8 streams | at least 99.5% of LANES/64 lines a cycle | 250.0 lines per kcycle (100%) | met | bench `workload`, closing-3 |
+| Load latency, from the `clk_core` edge at which the first R beat is transferred to the edge at which the first `ld_data` beat is transferred | at most 11 cycles | 11 | met | bench `latency`, closing-3 |
+| Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +11.1 ps; top +12.6 ps | met | closing-3 |
+| Hold, func | no negative slack | slice +1.4 ps (FF); top +8.3 ps (FF) | met | closing-3 |
+| Setup and hold, shift and capture | no negative slack | slice: setup +1,968 ps, hold +6.4 ps (FF); top: setup +587 ps (the output `reg_ack`), hold at the slice inputs in the `tool:` row, where flat timing reads +11.05 ps in shift and +4.28 ps in capture (FF) | slice met, top open on the `tool:` row | closing-3 |
+| `clk_core` skew across the hierarchy | at most 100 ps | 48.1 ps at SS, 26.5 ps at FF, over 67,559 clock pins | met | `check-flat-timing`, closing-3 |
+| Flat timing, every mode and corner | no negative slack | every mode passes at SS and FF: func setup +8.79 ps, hold +3.96 ps (FF); hold in shift +11.05 ps and in capture +4.28 ps (FF) | met | `check-flat-timing`, closing-3 |
+| Flow against sign-off, worst 100 endpoints | within 2 ps | every endpoint within 2 ps but outputs whose delay counts from a register in the test modes, where the flow is the more pessimistic: slice within 0.13 ps but 13 `tbl_lk_line` outputs at FF (up to 15.0 ps); top within 2 ps on setup in func, but at hold at the slice inputs up to 4.98 ps (87 endpoints at SS, 7 at FF), and in shift and capture 2.1 to 3.5 ps on average over the worst 100, the flow the more optimistic there, with `reg_ack` 55.4 ps the other way | open on those outputs | `correlate-LEVEL`, closing-3 |
+| SLVT share at each level | at most 32% | slice 6.0%, top 17.6% | met | `check-cells`, closing-3 |
+| Hold buffers at each level | under 10% of cell area | slice 2.76%, top 6.49%, counting the cells of both hold repairs | met | `check-cells`, closing-3 |
+| Slice outline | 1.2:1 at 46% utilization, 35,700 to 36,400 um2 | 173.3 x 207.9 um (36,026 um2) | met | closing-3 |
+| Top outline, channels and edge strips | at most 12 um, at most 189,000 um2 | 820.8 x 229.0 um (187,930 um2); channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan`, closing-3 |
+| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.27% on VDD, 0.28% on VSS (61.11 mW, the ROB macros' shortfall included); top 1.75% on VDD, 1.43% on VSS (285.1, each slice at its closing-3 run mW) | met | closing-3 |
+| Static IR drop, shift | as above | slice 0.077% on VDD, 0.058% on VSS (15.65 mW), closing-2; top 0.40% on VDD, 0.36% on VSS (73.5 mW), closing-1; both added 0.2 mW to each macro, which the present settings do not | met on those runs, not run on these layouts | closing-2, closing-1 |
+| Cells, estimates | 24,000 a slice, 14,000 at the top | 58,407 and 21,301 after synthesis (ceilings 72,000 and 42,000) | above estimate | closing-3 |
+| No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop`, closing-3 |
+| Scan shift and capture through every chain | simulation on the final netlists, capture against the synthesized netlist | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through (67,612 flops), 8 captures of each of the five levels | met | `check-scan-zvc_slice`, `check-scan-zvc_top`, closing-3 |
+| BIST on the final netlists | passes | every gate-simulation run passes at both levels (24 of 24 at the top) | met | closing-3 |
+| Mutants caught, each level | 26 of 30 and 14 of 20 in control | slice 30 and 18; top 29 and 19 | met | closing-3 |
+| Coverage, each level | 90% of lines and branches | 100% of lines and branches at both levels | met | closing-3 |
 
 ## What is closed and what is open
 
 RTL freeze is declared at `37e0fbb` (`runs/rtl_freeze.rst`), with the outlines derived in
-the plan. The one RTL change since, in `957242c`, makes the two datapath assertions wait for a
-first reset; its reason is the top's gate simulation, which failed all 24 runs on them.
+the plan. Two RTL changes came after it. `957242c` makes the two datapath assertions wait for a
+first reset, since the top's gate simulation failed all 24 runs on them. `6782922` repairs two
+bugs of the register port and file: a core reset after an acknowledged access dropped `reg_ack`
+under a held `reg_req` and performed the access again from pins that the requester had already
+changed, and a CTRL write of TABLE_CLEAR or BIST_START that waited for the initialization ending
+a clear or BIST was acknowledged and dropped. Both levels were laid out again with it (closing-3).
 
 Closed:
 
 - The specification, the review table, both Murphi models, and the full RTL at `LANES` =
   16, passing all twelve testbench runs at both levels with 100% line and branch coverage
-  and the mutant bars. CI runs the bench, coverage and mutants at both levels.
+  and the mutant bars. The runs `reset_core` and `bist` include the tests of the two repairs,
+  which fail on the RTL before `6782922`. CI runs the bench, coverage and mutants at both levels.
 - Both levels through floorplan, scan, power grid, placement, clock tree, routing,
   extraction, a threshold-swap ECO and GDS, with hand-off views of each, read back by
-  `check-handoff`. The flow extracts its wires as sign-off does, times them with sign-off's
-  constraints, and takes a gate's inputs that carry one signal one at a time, as sign-off does;
-  each clock mux input that does not pass the clock has a buffer of its own beside the mux, so
-  that both timers read the same slew behind it (`runs/timing_correlation.rst`). From a clean
-  checkout the flow rebuilds both levels in 10 to 12 minutes, with the same figures each time
-  (runs closing-1, joint-inputs-1, closing-2).
-- **The slice is signed off** on the layout that this checkout builds: in run closing-2, from a
-  clean checkout, its func configuration reads SIGNOFF PASS with 27 checks passed (87 minutes)
-  and its shift configuration SIGNOFF PASS with 27 (81 minutes), both recorded.
+  `check-handoff` (HANDOFF PASS at both levels, closing-3). The flow extracts its wires as
+  sign-off does, times them with sign-off's constraints, and takes a gate's inputs that carry one
+  signal one at a time, as sign-off does; each clock mux input that does not pass the clock has a
+  buffer of its own beside the mux, so that both timers read the same slew behind it
+  (`runs/timing_correlation.rst`). From an empty build folder the flow rebuilds both levels in 10
+  to 12 minutes, with the same figures on the same files (runs closing-1, joint-inputs-1,
+  closing-2; the slice again in closing-3).
+- **The slice's func configuration reads SIGNOFF PASS** on the layout and RTL that this checkout
+  builds: 28 checks passed in closing-3 (74 minutes, recorded), with the ROB macros' power
+  shortfall now counted (61.11 mW).
 - **The top reads SIGNOFF OPEN on the narrowed `tool:` rows alone** in its func configuration
-  of closing-2 (27 checks passed, 135 minutes at 12 jobs, with its timing audits). The levels check read the slice's PASS of the same run, and only
-  hold in shift and capture at the slice inputs is open. The top is therefore not signed off.
-  Func setup and hold read +19.1 ps and +8.2 ps. Its shift configuration has not run on this
-  layout; on the release's layout (closing-1) it read SIGNOFF OPEN on the same rows.
+  of closing-3 (28 checks passed, 146 minutes at 11 jobs, with its timing audits). The
+  levels check read the slice's PASS of the same run, each slice counted at that run's power, and
+  only hold in shift and capture at the slice inputs is open. The top is therefore not signed
+  off. Func setup and hold read +12.6 ps and +8.3 ps.
 - **Release 1.0** is `9863f31`, the commit that adds `runs/release_1_0.rst`, with the design files of
   `ac2b7ae` and the results of closing-1. A clean clone with the same files built and read back
-  every hand-off view of both levels again (HANDOFF PASS, 23.8 minutes with the flow).
-- Own checks on the final databases of closing-2, each seen to fail on a bad input, all pass but
+  every hand-off view of both levels again (HANDOFF PASS, 23.8 minutes with the flow). Release
+  1.0 has both bugs that `6782922` repairs.
+- Own checks on the final databases of closing-3, each seen to fail on a bad input, all pass but
   the two correlations (below): flat timing across the hierarchy, scan shift and capture through
   every chain of both levels' final netlists with capture against the synthesized netlist, the
-  four-state reset check, SLVT and hold-cell shares, both floorplan checks (the bank gap rule
-  shown failing on a raised bank), the bump feed points and the scan chain descriptions.
-- Port registers sit near their mean clock arrival at the top's final layout: 8.3 ps from it
-  for `clk_core` (limit 41.65 ps), 1.8 ps for `clk_cfg` and 28.6 ps for `scan_clk_top` (closing-2).
+  four-state reset check, SLVT and hold-cell shares (the hold-cell rule shown failing at 11%),
+  both floorplan checks (the bank gap rule shown failing on a raised bank), the bump feed points
+  and the scan chain descriptions.
+- Port registers sit near their mean clock arrival at the top's final layout: 7.1 ps from it for `clk_core` (limit 41.65 ps), 0.7 ps for `clk_cfg` and 13.3 ps for `scan_clk_top` (closing-3).
 - CI runs its eight steps side by side: `.ci/run` in a clean clone of `da5355a` with a bare
   environment and an empty `HOME` exited 0 after 19.8 minutes with no other run beside it. On
-  `0cf46ca` it exited 0 after 33.9 minutes with its thread counts lowered to 7 in all
-  (`CI_RTL_JOBS=2 CI_SLICE_THREADS=2 CI_TOP_THREADS=1`), beside the slice's sign-off run.
+  `50e0347`, which differs from this checkout only in documents, run records and a setting of the
+  correlation target that CI does not run, it exited 0 after 71.1 minutes with
+  its thread counts lowered to 4 in all (`CI_RTL_JOBS=1 CI_SLICE_THREADS=1 CI_TOP_THREADS=1`),
+  beside the top's sign-off run.
 
 Open, with the misses listed in `signoff/pending`:
 
-- Sign-off's hold at the slice inputs in shift and capture at the top (-515.5 ps at SS,
-  -262.2 ps at FF, on 4,308 and 4,312 inputs, closing-2) is a `tool:` row: sign-off measures
-  these ports from the ideal edge of a scan clock that reaches only slices. It was tried again
-  in closing-1 and closing-2 with the same result. The row covers only hold in those two modes;
-  flat timing stands in for it and finds no miss there.
-- `make signoff` has not run as one command: the whole takes about nine and a half hours. On
-  the layouts of this checkout (closing-2) the slice's two runs, the top's func run and the own
-  checks have run from one clean clone; the top's shift configuration has not, so its summary
-  line cannot yet pass. On the release's layouts (closing-1) every part ran, over two sessions,
-  and the summary read SIGNOFF SUMMARY PASS; that is not a sign-off of the top.
+- The shift configurations of both levels have not run on the layouts and RTL of this checkout.
+  Their settings changed too: neither adds 0.2 mW to a macro any more, since each macro's Liberty
+  power in shift (0.8 mW) is above the requirement's figure. Their last runs are closing-2 (slice,
+  SIGNOFF PASS) and closing-1 (top, SIGNOFF OPEN on the `tool:` rows), on the RTL before
+  `6782922`. They need about 75 and 145 minutes, with `--record`.
+- Sign-off's hold at the slice inputs in shift and capture at the top (-508.9 ps at SS,
+  -258.6 ps at FF, on 4,308 and 4,312
+  inputs, closing-3) is a `tool:` row: sign-off measures these ports from the ideal edge of a
+  scan clock that reaches only slices. It was tried again in closing-1, closing-2 and closing-3
+  with the same result. The row covers only hold in those two modes; flat timing stands in for
+  it and finds no miss there.
+- `make signoff` has not run as one command: the whole takes about nine hours. On the layouts
+  of this checkout (closing-3) the slice's and the top's func runs and the own checks have run;
+  the two shift configurations have not, so the summary line cannot yet pass. On the release's
+  layouts (closing-1) every part ran, over two sessions, and the summary read SIGNOFF SUMMARY
+  PASS; that is not a sign-off of the top.
 - The flow's timing differs from sign-off's by more than 2 ps on a few of the worst 100
   endpoints, all of them outputs whose delay counts from a register at the mean clock arrival,
   in the test modes: the flow's timer times that register's clock as an early path, sign-off's
   as at launch, so the flow is the more pessimistic (slice: 13 `tbl_lk_line` outputs at FF, up
-  to 15.0 ps; top: `reg_ack`, 58.1 ps at SS). Every other endpoint of both levels agrees within
-  2 ps (`signoff/pending`, row `correlate-*`; `runs/timing_correlation.rst`).
+  to 15.0 ps; top: `reg_ack`, 55.4 ps at SS). On the slice every other endpoint agrees within
+  2 ps. On the top's closing-3 layout the flow also reads up to 4.98 ps more hold slack at the
+  slice inputs in func, and 2.1 to 3.5 ps more slack on average over the worst 100 endpoints in
+  shift and capture; on closing-2's layout every other top endpoint agreed within 1.93 ps. The
+  cause of the new offset has not been looked into; the clock mux input buffers stand in the
+  layout (`signoff/pending`, row `correlate-*`; `runs/timing_correlation.rst`).
 - Both levels are well above their cell estimates; see the plan.
 - Three mutants that the ports cannot show are listed with the reasoning.
+- The bench cannot be built at `LANES` = 32 from the repository, since `LANES` is a package
+  parameter. The two repairs' tests were run at 32 lanes only from a copy of the package outside
+  the repository (`runs/closing_3.rst`).
 
 
 ## Building
@@ -136,7 +157,8 @@ The flow repeats exactly at a fixed thread count (`PNR_THREADS`, 4 by default).
   parts are `signoff-zvc_slice`, `signoff-zvc_top` and `signoff-own`. Sign-off runs with
   `SIGNOFF_JOBS` = 12 jobs, so that the top's three timing audits run side by side. In
   closing-1 the slice's func run took 75 minutes at 8 jobs and the top's 139 at 12 (closing-2:
-  87 and 81 minutes for the slice's two at 8 jobs beside other runs, 135 for the top's func); with the
+  87 and 81 minutes for the slice's two at 8 jobs beside other runs, 135 for the top's func;
+  closing-3: 74 minutes for the slice's func at 10 jobs, 146 for the top's func at 11); with the
   two shift configurations and the own checks the whole comes to an estimated nine hours. A
   configuration's first whole run has no row in `runs/signoff.csv` to compare with: give it
   `SIGNOFF_FLAGS=--record` and commit the file.
