@@ -581,6 +581,28 @@ wires; the others are sign-off's.
      - 0
      - 187,930 die
      - SIGNOFF OPEN on the ``tool:`` rows alone, 28 checks passed; IR 1.75%, 285.1 mW (``closing_3.rst``)
+   * - mux-inputs-2 (flow)
+     - top
+     - clone of ``58577cc`` with the slice clock multiplexers' inputs buffered
+     - GDS, 6 minutes
+     - +13.4
+     - 0
+     - +8.2 ps
+     - 
+     - 
+     - 187,930 die
+     - Twelve more BUFx4 at the four slice clock multiplexers; not the layout that this checkout builds (``mux_inputs_2.rst``)
+   * - mux-inputs-2 (slack)
+     - top
+     - layout of mux-inputs-2
+     - sign-off, slack only, 651 s at ``-j 3``
+     - +13.9
+     - 0
+     - +8.4 ps (func, FF); slice inputs in the ``tool:`` row (-551.7 ps at SS)
+     - 
+     - 
+     - 
+     - Every top endpoint within 0.43 ps of the flow but ``reg_ack``; flat timing passes (``mux_inputs_2.rst``)
 
 IR maps
 -------

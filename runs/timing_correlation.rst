@@ -209,3 +209,16 @@ mux after the clock tree, so that their edges are about as fast as the clock's. 
 setup at SS then agrees within 0.57 ps on all of the worst 100 endpoints (3.37 ps before), func
 hold within 1.93 ps, and every endpoint of every mode and corner within 2 ps but ``reg_ack`` in
 shift and capture, which is of the second kind in the table above.
+
+Fourth look: the slice clock multiplexers (closing-3)
+-----------------------------------------------------
+
+On the top's layout of closing-3 the flow read up to 4.98 ps more hold slack than sign-off at the
+slice inputs in func, and 2.1 to 3.5 ps more on all of the worst 100 endpoints in shift and
+capture. Run mux-inputs-2 (``runs/mux_inputs_2.rst``) finds the difference of the third look at
+the four slice clock multiplexers (``u_clock_sliceN.u_mux``), whose other inputs have no buffer
+of their own: at ``u_clock_slice3.u_mux`` in shift at SS the flow reads an output slew of
+15.9 ps and sign-off 24.4 ps, and the BUFx12 behind it 39.4 and 42.8 ps. With those four added
+to the clock tree stage's list, on a copy of the layout, every top endpoint but ``reg_ack``
+agreed within 0.43 ps. The change is not in this checkout's flow; the next layout of the top
+takes it.

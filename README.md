@@ -36,7 +36,7 @@ and settings, so their rows name the earlier runs, on other RTL.
 | Setup and hold, shift and capture | no negative slack | slice: setup +1,968 ps, hold +6.4 ps (FF); top: setup +587 ps (the output `reg_ack`), hold at the slice inputs in the `tool:` row, where flat timing reads +11.05 ps in shift and +4.28 ps in capture (FF) | slice met, top open on the `tool:` row | closing-3 |
 | `clk_core` skew across the hierarchy | at most 100 ps | 48.1 ps at SS, 26.5 ps at FF, over 67,559 clock pins | met | `check-flat-timing`, closing-3 |
 | Flat timing, every mode and corner | no negative slack | every mode passes at SS and FF: func setup +8.79 ps, hold +3.96 ps (FF); hold in shift +11.05 ps and in capture +4.28 ps (FF) | met | `check-flat-timing`, closing-3 |
-| Flow against sign-off, worst 100 endpoints | within 2 ps | every endpoint within 2 ps but outputs whose delay counts from a register in the test modes, where the flow is the more pessimistic: slice within 0.13 ps but 13 `tbl_lk_line` outputs at FF (up to 15.0 ps); top within 2 ps on setup in func, but at hold at the slice inputs up to 4.98 ps (87 endpoints at SS, 7 at FF), and in shift and capture 2.1 to 3.5 ps on average over the worst 100, the flow the more optimistic there, with `reg_ack` 55.4 ps the other way | open on those outputs | `correlate-LEVEL`, closing-3 |
+| Flow against sign-off, worst 100 endpoints | within 2 ps | every endpoint within 2 ps but outputs whose delay counts from a register in the test modes, where the flow is the more pessimistic: slice within 0.13 ps but 13 `tbl_lk_line` outputs at FF (up to 15.0 ps); top within 2 ps on setup in func, but at hold at the slice inputs up to 4.98 ps (87 endpoints at SS, 7 at FF), and in shift and capture 2.1 to 3.5 ps on average over the worst 100, the flow the more optimistic there, with `reg_ack` 55.4 ps the other way; with the slice clock multiplexers' other inputs buffered, all but `reg_ack` within 0.43 ps (mux-inputs-2, not this checkout's layout) | open on those outputs | `correlate-LEVEL`, closing-3 |
 | SLVT share at each level | at most 32% | slice 6.0%, top 17.6% | met | `check-cells`, closing-3 |
 | Hold buffers at each level | under 10% of cell area | slice 2.76%, top 6.49%, counting the cells of both hold repairs | met | `check-cells`, closing-3 |
 | Slice outline | 1.2:1 at 46% utilization, 35,700 to 36,400 um2 | 173.3 x 207.9 um (36,026 um2) | met | closing-3 |
@@ -126,9 +126,13 @@ Open, with the misses listed in `signoff/pending`:
   to 15.0 ps; top: `reg_ack`, 55.4 ps at SS). On the slice every other endpoint agrees within
   2 ps. On the top's closing-3 layout the flow also reads up to 4.98 ps more hold slack at the
   slice inputs in func, and 2.1 to 3.5 ps more slack on average over the worst 100 endpoints in
-  shift and capture; on closing-2's layout every other top endpoint agreed within 1.93 ps. The
-  cause of the new offset has not been looked into; the clock mux input buffers stand in the
-  layout (`signoff/pending`, row `correlate-*`; `runs/timing_correlation.rst`).
+  shift and capture; on closing-2's layout every other top endpoint agreed within 1.93 ps. Run
+  mux-inputs-2 (`runs/mux_inputs_2.rst`) found the cause: the four slice clock multiplexers
+  lack the buffers that the clock tree stage gives the other inputs of the two top multiplexers,
+  so sign-off reads their output slew from slow select and scan clock edges. On a copy of the
+  layout with them buffered, every top endpoint but `reg_ack` agreed within 0.43 ps. The change
+  is not in this checkout's flow, since it needs both top sign-offs again; the next layout of
+  the top takes it (`signoff/pending`, row `correlate-*`; `runs/timing_correlation.rst`).
 - Both levels are well above their cell estimates; see the plan.
 - Three mutants that the ports cannot show are listed with the reasoning.
 - The bench cannot be built at `LANES` = 32 from the repository, since `LANES` is a package
