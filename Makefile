@@ -97,7 +97,8 @@ check-floorplan: $(zvc_slice_DIR)/3_place.odb
 	$(call pnr_script,zvc_slice,scripts/check_floorplan.tcl)
 
 # CI
-# The bench of each level runs with its coverage and mutants from the start. Beside them the slice
+# The bench of each level runs with its coverage and mutants from the start; the slice's lane of
+# them then runs the bench again at 32 lanes (bench-lanes). Beside them the slice
 # is placed, and two lanes follow. In one the slice is checked, proved against the RTL and held to
 # its constraints. In the other its views and the top's synthesis lead to the top's early sign-off.
 # Make runs four steps at a time, so each lane has one step running. After a failure it starts no
@@ -121,13 +122,16 @@ ci_step = @mkdir -p $(CI_LOGS) && start=$$(date +%s) && echo "ci: $(1) started" 
   if { $(2); } > $(CI_LOGS)/$(1).log 2>&1; then echo "ci: $(1) passed in $$(($$(date +%s) - start)) s"; \
   else echo "ci: $(1) failed after $$(($$(date +%s) - start)) s, $(CI_LOGS)/$(1).log:"; cat $(CI_LOGS)/$(1).log; exit 1; fi
 
-.PHONY: ci ci-slice-rtl ci-top-rtl ci-slice-place ci-check-floorplan ci-equiv ci-slice-early ci-views ci-top-early
+.PHONY: ci ci-slice-rtl ci-bench-lanes ci-top-rtl ci-slice-place ci-check-floorplan ci-equiv ci-slice-early ci-views ci-top-early
 ci:
 	rm -rf $(CI_LOGS)
-	$(MAKE) --no-print-directory -j 4 ci-top-early ci-slice-early ci-slice-rtl ci-top-rtl
+	$(MAKE) --no-print-directory -j 4 ci-top-early ci-slice-early ci-bench-lanes ci-top-rtl
 
 ci-slice-rtl:
 	$(call ci_step,slice-rtl,signoff run signoff/zvc_slice.toml --only $(CI_RTL_CHECKS) -j $(CI_RTL_JOBS) --out $(CI_DIR)/zvc_slice)
+
+ci-bench-lanes: ci-slice-rtl
+	$(call ci_step,bench-lanes,$(MAKE) bench-lanes bench-lanes-cases SIMS_THREADS=$(CI_RTL_JOBS))
 
 ci-top-rtl:
 	$(call ci_step,top-rtl,signoff run signoff/zvc_top.toml --only $(CI_RTL_CHECKS) -j $(CI_RTL_JOBS) --out $(CI_DIR)/zvc_top)

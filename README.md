@@ -65,7 +65,9 @@ Closed:
 - The specification, the review table, both Murphi models, and the full RTL at `LANES` =
   16, passing all twelve testbench runs at both levels with 100% line and branch coverage
   and the mutant bars. The runs `reset_core` and `bist` include the tests of the two repairs,
-  which fail on the RTL before `6782922`. CI runs the bench, coverage and mutants at both levels.
+  which fail on the RTL before `6782922`. CI runs the bench, coverage and mutants at both levels,
+  and `make bench-lanes` all twelve bench runs at `LANES` = 32 from a copy of the package: all
+  pass on the RTL of this checkout (38 s at 2 threads).
 - Both levels through floorplan, scan, power grid, placement, clock tree, routing,
   extraction, a threshold-swap ECO and GDS, with hand-off views of each, read back by
   `check-handoff` (HANDOFF PASS at both levels, closing-3). The flow extracts its wires as
@@ -135,9 +137,6 @@ Open, with the misses listed in `signoff/pending`:
   the top takes it (`signoff/pending`, row `correlate-*`; `runs/timing_correlation.rst`).
 - Both levels are well above their cell estimates; see the plan.
 - Three mutants that the ports cannot show are listed with the reasoning.
-- The bench cannot be built at `LANES` = 32 from the repository, since `LANES` is a package
-  parameter. The two repairs' tests were run at 32 lanes only from a copy of the package outside
-  the repository (`runs/closing_3.rst`).
 
 
 ## Building
@@ -167,7 +166,8 @@ The flow repeats exactly at a fixed thread count (`PNR_THREADS`, 4 by default).
   configuration's first whole run has no row in `runs/signoff.csv` to compare with: give it
   `SIGNOFF_FLAGS=--record` and commit the file.
 - `make ci` is the test command, which `.ci/run` calls: the bench, coverage and mutants of
-  both levels, the slice's flow through placement, the floorplan check, equivalence of the
+  both levels, the bench at 32 lanes (`bench-lanes`, and `bench-lanes-cases`, which sees it fail
+  on a bad package and a failing run), the slice's flow through placement, the floorplan check, equivalence of the
   placed slice, and the early sign-off of both levels, run side by side.
 - Own checks: `check-flat-timing`, `check-scan-zvc_slice`, `check-scan-zvc_top`,
   `check-scan-description`, `check-xprop`, `check-cells-zvc_slice`, `check-cells-zvc_top`,
