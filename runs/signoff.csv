@@ -24,7 +24,7 @@ zvc_slice_shift,excepted_endpoints,0
 zvc_slice_shift,exceptions,3
 zvc_slice_shift,hold_slack_ns,0.0014
 zvc_slice_shift,period_ns,0.833
-zvc_slice_shift,power_mw,15.6474
+zvc_slice_shift,power_mw,14.8474
 zvc_slice_shift,setup_slack_ns,0.011142
 zvc_slice_shift,synth_cells,58407
 zvc_slice_shift,timed_endpoints,102948
