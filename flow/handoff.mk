@@ -151,7 +151,7 @@ IR_RUN_zvc_top_func ?= zvc_top
 IR_RUN_zvc_top_shift ?= zvc_top_shift
 # The names of the runs in the records, for the titles
 IR_NAME_zvc_slice_func ?= closing-3
-IR_NAME_zvc_slice_shift ?= closing-2
+IR_NAME_zvc_slice_shift ?= closing-3
 IR_NAME_zvc_top_func ?= closing-3
 IR_NAME_zvc_top_shift ?= closing-1
 # The system's Python is the one that Debian's python3-matplotlib serves.

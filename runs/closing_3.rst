@@ -125,9 +125,26 @@ column.
 The flow reads more slack than sign-off at hold in func at the slice inputs, and by a nearly
 even 2 to 3.5 ps on every endpoint in shift and capture. On closing-2's layout every top
 endpoint but ``reg_ack`` agreed within 1.93 ps. The clock mux input buffers stand in this layout
-(the clock tree stage's log lists all six), so the offset has another cause, which this run did
-not look into. Sign-off's own slack passes everywhere outside the ``tool:`` rows, and flat timing
-passes; the pending row ``correlate-*`` now states the offset.
+(the clock tree stage's log lists all six), so the offset has another cause. Sign-off's own
+slack passes everywhere outside the ``tool:`` rows, and flat timing passes; the pending row
+``correlate-*`` now states the offset. In the next session run mux-inputs-2
+(``mux_inputs_2.rst``) found the cause at the four slice clock multiplexers, whose other inputs
+have no buffer of their own; the six logged are those of the two top multiplexers.
+
+Slice, shift
+------------
+
+In the next session, on the same layout and build folder,
+``signoff run signoff/zvc_slice_shift.toml -j 12 --record`` started at 23:54 and read SIGNOFF
+PASS in 59 minutes, with 28 checks passed. Figures are recorded::
+
+    SIGNOFF PASS zvc_slice_shift: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    power total pass 14.85 mW on the run test=shift +period_ns=4.0, mode shift, corner SS (macros 3.14 mW)
+    ir drop/VDD pass 0.076667 % (at most 0.5), 0.483 mV at output9674; drop/VSS 0.057937 %, 0.365 mV
+
+Power is 0.80 mW below closing-2's 15.65 mW, the 0.2 mW that each of the four ROB macros no
+longer gets. The drop is that of closing-2 to the third digit. The slice is signed off in both
+configurations on this layout. The top's shift configuration takes each slice at 14.847 mW.
 
 Summary
 -------
@@ -157,5 +174,4 @@ Not run
 - The shift configurations of both levels (about 75 and 145 minutes). Both now add nothing to
   the macros in shift, and the RTL changed, so their last runs (closing-2 for the slice,
   closing-1 for the top) do not stand for this checkout.
-- The cause of the top's new correlation offset.
 - ``make signoff`` as one command.

@@ -581,6 +581,17 @@ wires; the others are sign-off's.
      - 0
      - 187,930 die
      - SIGNOFF OPEN on the ``tool:`` rows alone, 28 checks passed; IR 1.75%, 285.1 mW (``closing_3.rst``)
+   * - closing-3 (slice shift)
+     - slice
+     - layout of closing-3
+     - whole sign-off, ``--record``, 59 minutes at ``-j 12``
+     - +11.1
+     - 0
+     - +1.4 ps (FF)
+     - 0
+     - 0
+     - 36,026 die
+     - SIGNOFF PASS, 28 checks passed; 14.85 mW in shift, IR 0.077% (``closing_3.rst``)
    * - mux-inputs-2 (flow)
      - top
      - clone of ``58577cc`` with the slice clock multiplexers' inputs buffered
@@ -611,6 +622,6 @@ IR maps
 the static drop on VDD and VSS in mV that sign-off's IR step wrote, with the top's bump feeds or
 the slice's M6 pins and the worst point marked. ``make ir-maps`` draws them (``scripts/ir_map.py``)
 from the sign-off run folders that the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
-``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. The two func maps come from closing-3,
-the slice's shift map from closing-2 and the top's from closing-1, whose layout is the release's. Each
+``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. Both slice maps and the top's func map
+come from closing-3, the top's shift map from closing-1, whose layout is the release's. Each
 title gives its run.
