@@ -54,12 +54,10 @@ layouts and settings, so its rows name closing-1, on other RTL.
 ## What is closed and what is open
 
 RTL freeze is declared at `37e0fbb` (`runs/rtl_freeze.rst`), with the outlines derived in
-the plan. Two RTL changes came after it. `957242c` makes the two datapath assertions wait for a
-first reset, since the top's gate simulation failed all 24 runs on them. `6782922` repairs two
-bugs of the register port and file: a core reset after an acknowledged access dropped `reg_ack`
-under a held `reg_req` and performed the access again from pins that the requester had already
-changed, and a CTRL write of TABLE_CLEAR or BIST_START that waited for the initialization ending
-a clear or BIST was acknowledged and dropped. Both levels were laid out again with it (closing-3).
+the plan. Two RTL changes came after it: `957242c` makes the two datapath assertions wait for a
+first reset, and `6782922` repairs the register port across a core reset and a CTRL operation
+written at the end of a table initialization (`runs/closing_3.rst`). Both levels were laid out
+again with it (closing-3).
 
 Closed:
 
