@@ -153,7 +153,7 @@ IR_RUN_zvc_top_shift ?= zvc_top_shift
 IR_NAME_zvc_slice_func ?= closing-3
 IR_NAME_zvc_slice_shift ?= closing-3
 IR_NAME_zvc_top_func ?= closing-3
-IR_NAME_zvc_top_shift ?= closing-1
+IR_NAME_zvc_top_shift ?= closing-3
 # The system's Python is the one that Debian's python3-matplotlib serves.
 IR_MAP_PYTHON ?= /usr/bin/python3
 IR_MAP_DIR ?= runs

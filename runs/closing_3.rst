@@ -146,20 +146,44 @@ Power is 0.80 mW below closing-2's 15.65 mW, the 0.2 mW that each of the four RO
 longer gets. The drop is that of closing-2 to the third digit. The slice is signed off in both
 configurations on this layout. The top's shift configuration takes each slice at 14.847 mW.
 
+Top, shift
+----------
+
+Then ``signoff run signoff/zvc_top_shift.toml -j 12 --record``, with each slice at 14.847 mW,
+started at 00:54 and read SIGNOFF OPEN in 120 minutes: 28 checks passed, and slack is open on
+the ``tool:`` rows alone, which were tried again. The levels check read the slice's shift PASS.
+Figures are recorded::
+
+    SIGNOFF OPEN zvc_top_shift (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+    slack hold/shift/SS fail -0.50894 ns, axi3_wready to u_slice3/axi_wready; 4308 of 12363 endpoints miss [open: tool: ...]
+    slack hold/capture/FF fail -0.25855 ns, axi3_rdata[511] to u_slice3/axi_rdata[511]; 4312 of 12112 endpoints miss [open: tool: ...]
+    power total pass 69.13 mW on the run test=shift +period_ns=4.0, mode shift, corner SS
+    ir drop/VDD pass 0.41857 % (at most 1.9), 2.64 mV at clkbuf_sram12679; drop/VSS 0.32889 %, 2.07 mV
+    levels: build/signoff/zvc_slice_shift/report.json says PASS
+
+The open items are those of the func configuration, at the same inputs and slacks. Power is
+4.4 mW below closing-1's 73.5 mW: closing-1 added 0.2 mW to each of the eight banks and each
+slice's four ROB macros, 4.8 mW in all. The drop is at the SRAM clock buffers of the table
+column, as in func.
+
 Summary
 -------
 
-``scripts/signoff_summary.py``, as ``signoff-own`` calls it, run by hand over the two finished
-runs and all twelve own checks::
+``scripts/signoff_summary.py``, as ``signoff-own`` calls it, run by hand over the four runs and
+all twelve own checks of closing-3 (the two correlations from before mux-inputs-2)::
 
     zvc_slice                    PASS     0 items not passed
-    zvc_slice_shift              MISSING  no report.json in build/signoff/zvc_slice_shift
+    zvc_slice_shift              PASS     0 items not passed
     zvc_top                      OPEN     6 items not passed: slack:hold/shift/SS, ... slack:hold/capture/FF
-    zvc_top_shift                MISSING  no report.json in build/signoff/zvc_top_shift
+    zvc_top_shift                OPEN     6 items not passed: slack:hold/shift/SS, ... slack:hold/capture/FF
     check-flat-timing ... check-scan-description   PASS (ten checks)
     correlate-zvc_slice          PENDING  exit status 2
     correlate-zvc_top            PENDING  exit status 2
-    SIGNOFF SUMMARY FAIL: zvc_slice_shift, zvc_top_shift
+    SIGNOFF SUMMARY PASS: every run is PASS or OPEN and every own check passes or is pending
+
+Every part of ``make signoff`` has thus run on the layouts of closing-3, over two sessions and
+not as one command. The summary passes because the open items are listed in
+``signoff/pending``; the top is not signed off.
 
 CI
 --
@@ -167,11 +191,11 @@ CI
 ``.ci/run`` in a clean clone of ``50e0347`` with a bare environment and an empty ``HOME``, its
 threads lowered to 4 (``CI_RTL_JOBS=1 CI_SLICE_THREADS=1 CI_TOP_THREADS=1``) beside the top's
 sign-off, exited 0 after 71.1 minutes.
+In the next session, ``.ci/run`` in a clean clone of ``47902d1`` (with the bench at 32 lanes
+as a ninth step) under the same conditions, beside the top's shift sign-off, exited 0 after
+70.2 minutes.
 
 Not run
 -------
 
-- The shift configurations of both levels (about 75 and 145 minutes). Both now add nothing to
-  the macros in shift, and the RTL changed, so their last runs (closing-2 for the slice,
-  closing-1 for the top) do not stand for this checkout.
-- ``make signoff`` as one command.
+- ``make signoff`` as one command; its parts ran over two sessions.

@@ -592,6 +592,17 @@ wires; the others are sign-off's.
      - 0
      - 36,026 die
      - SIGNOFF PASS, 28 checks passed; 14.85 mW in shift, IR 0.077% (``closing_3.rst``)
+   * - closing-3 (top shift)
+     - top
+     - layout of closing-3
+     - whole sign-off, ``--record``, 120 minutes at ``-j 12``
+     - +12.6
+     - 0
+     - +8.3 ps (FF); slice inputs in the ``tool:`` row
+     - 0
+     - 0
+     - 187,930 die
+     - SIGNOFF OPEN on the ``tool:`` rows alone, 28 checks passed; 69.13 mW in shift, IR 0.42% (``closing_3.rst``)
    * - mux-inputs-2 (flow)
      - top
      - clone of ``58577cc`` with the slice clock multiplexers' inputs buffered
@@ -622,6 +633,6 @@ IR maps
 the static drop on VDD and VSS in mV that sign-off's IR step wrote, with the top's bump feeds or
 the slice's M6 pins and the worst point marked. ``make ir-maps`` draws them (``scripts/ir_map.py``)
 from the sign-off run folders that the variables ``IR_RUN_zvc_slice_func``, ``IR_RUN_zvc_slice_shift``,
-``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. Both slice maps and the top's func map
-come from closing-3, the top's shift map from closing-1, whose layout is the release's. Each
+``IR_RUN_zvc_top_func`` and ``IR_RUN_zvc_top_shift`` name. All four maps
+come from closing-3. Each
 title gives its run.

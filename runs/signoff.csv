@@ -49,17 +49,17 @@ zvc_top,wire_length_um,391372
 zvc_top_shift,bench_lanes,16
 zvc_top_shift,bench_lines_per_kcycle,250
 zvc_top_shift,bench_load_latency_cycles,11
-zvc_top_shift,cell_area_um2,4369.31
+zvc_top_shift,cell_area_um2,4343.4
 zvc_top_shift,core_area_um2,185668
 zvc_top_shift,die_area_um2,187930
-zvc_top_shift,excepted_endpoints,4362
+zvc_top_shift,excepted_endpoints,4340
 zvc_top_shift,exceptions,17
-zvc_top_shift,hold_slack_ns,-0.523799
+zvc_top_shift,hold_slack_ns,-0.50894
 zvc_top_shift,line_rate_pct,100
 zvc_top_shift,max_delays_ns,5.583
 zvc_top_shift,period_ns,0.833
-zvc_top_shift,power_mw,73.4756
-zvc_top_shift,setup_slack_ns,0.030077
-zvc_top_shift,synth_cells,21417
+zvc_top_shift,power_mw,69.1334
+zvc_top_shift,setup_slack_ns,0.012574
+zvc_top_shift,synth_cells,21301
 zvc_top_shift,timed_endpoints,51876
-zvc_top_shift,wire_length_um,413084
+zvc_top_shift,wire_length_um,391372

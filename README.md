@@ -19,13 +19,13 @@ south. The routed slice is in `runs/final_slice.png`.
 
 Release 1.0 is commit `9863f31` (`runs/release_1_0.rst`), with the design files of `ac2b7ae` and
 the results of run closing-1 (`runs/closing_1.rst`). Figures below come from run closing-3 unless
-the last column names another run: the parts of `make signoff` that fitted one session, with an
-empty build folder, on the layouts that this checkout builds (`runs/closing_3.rst`). Its design
-files are those of `11d6efb`: the RTL of `6782922`, which repairs the register port across a core
-reset and an operation written at the end of an initialization, the bench of `ba6a7db`, and the
-sign-off power settings of `b7074d0`. The slice's shift configuration ran in the next session on
-the same layout (59 minutes, recorded). The top's shift configuration has not run on these
-layouts and settings, so its rows name closing-1, on other RTL.
+the last column names another run: every part of `make signoff`, over two sessions, on the
+layouts that this checkout builds (`runs/closing_3.rst`). Its layouts were built from the design
+files of `11d6efb` with an empty build folder: the RTL of `6782922`, which repairs the register
+port across a core reset and an operation written at the end of an initialization, and the
+bench of `ba6a7db`. Of the commits after it, `4a1c1a4` gives the top's shift configuration each
+slice at the slice's closing-3 shift power, and the others change documents, run records, the CI
+and a target that runs the bench at 32 lanes; none changes the design or the flow.
 
 | Target | Requirement | Measured | Status | Run |
 |---|---|---|---|---|
@@ -43,7 +43,7 @@ layouts and settings, so its rows name closing-1, on other RTL.
 | Slice outline | 1.2:1 at 46% utilization, 35,700 to 36,400 um2 | 173.3 x 207.9 um (36,026 um2) | met | closing-3 |
 | Top outline, channels and edge strips | at most 12 um, at most 189,000 um2 | 820.8 x 229.0 um (187,930 um2); channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan`, closing-3 |
 | Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.27% on VDD, 0.28% on VSS (61.11 mW, the ROB macros' shortfall included); top 1.75% on VDD, 1.43% on VSS (285.1, each slice at its closing-3 run mW) | met | closing-3 |
-| Static IR drop, shift | as above | slice 0.077% on VDD, 0.058% on VSS (14.85 mW), closing-3; top 0.40% on VDD, 0.36% on VSS (73.5 mW), closing-1, which added 0.2 mW to each macro, as the present settings do not | slice met; top met on closing-1, not run on this layout | closing-3, closing-1 |
+| Static IR drop, shift | as above | slice 0.077% on VDD, 0.058% on VSS (14.85 mW); top 0.42% on VDD, 0.33% on VSS (69.13 mW, each slice at its shift run's 14.85 mW) | met | closing-3 |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,407 and 21,301 after synthesis (ceilings 72,000 and 42,000) | above estimate | closing-3 |
 | No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop`, closing-3 |
 | Scan shift and capture through every chain | simulation on the final netlists, capture against the synthesized netlist | slice 8 chains, 16,002 flops; top 8 chains and the 32 slice chains' pass-through (67,612 flops), 8 captures of each of the five levels | met | `check-scan-zvc_slice`, `check-scan-zvc_top`, closing-3 |
@@ -71,20 +71,20 @@ Closed:
   extraction, a threshold-swap ECO and GDS, with hand-off views of each, read back by
   `check-handoff` (HANDOFF PASS at both levels, closing-3). The flow extracts its wires as
   sign-off does, times them with sign-off's constraints, and takes a gate's inputs that carry one
-  signal one at a time, as sign-off does; each clock mux input that does not pass the clock has a
-  buffer of its own beside the mux, so that both timers read the same slew behind it
-  (`runs/timing_correlation.rst`). From an empty build folder the flow rebuilds both levels in 10
+  signal one at a time, as sign-off does; at the two top clock muxes each input that does not
+  pass the clock has a buffer of its own beside the mux, so that both timers read the same slew
+  behind it (`runs/timing_correlation.rst`; the four slice clock muxes lack them, see Open). From an empty build folder the flow rebuilds both levels in 10
   to 12 minutes, with the same figures on the same files (runs closing-1, joint-inputs-1,
   closing-2; the slice again in closing-3).
 - **The slice is signed off in both configurations** on the layout and RTL that this checkout
   builds: func and shift each read SIGNOFF PASS with 28 checks passed in closing-3 (74 and 59
   minutes, recorded), with the ROB macros' power shortfall counted in func (61.11 mW) and
   nothing added in shift (14.85 mW).
-- **The top reads SIGNOFF OPEN on the narrowed `tool:` rows alone** in its func configuration
-  of closing-3 (28 checks passed, 146 minutes at 11 jobs, with its timing audits). The
-  levels check read the slice's PASS of the same run, each slice counted at that run's power, and
-  only hold in shift and capture at the slice inputs is open. The top is therefore not signed
-  off. Func setup and hold read +12.6 ps and +8.3 ps.
+- **The top reads SIGNOFF OPEN on the narrowed `tool:` rows alone** in both configurations of
+  closing-3 (28 checks passed in each; func 146 minutes at 11 jobs, shift 120 minutes at 12,
+  with their timing audits). The levels check read the slice's PASS of the same configuration,
+  each slice counted at that run's power, and only hold in shift and capture at the slice inputs
+  is open. The top is therefore not signed off. Func setup and hold read +12.6 ps and +8.3 ps.
 - **Release 1.0** is `9863f31`, the commit that adds `runs/release_1_0.rst`, with the design files of
   `ac2b7ae` and the results of closing-1. A clean clone with the same files built and read back
   every hand-off view of both levels again (HANDOFF PASS, 23.8 minutes with the flow). Release
@@ -96,31 +96,25 @@ Closed:
   both floorplan checks (the bank gap rule shown failing on a raised bank), the bump feed points
   and the scan chain descriptions.
 - Port registers sit near their mean clock arrival at the top's final layout: 7.1 ps from it for `clk_core` (limit 41.65 ps), 0.7 ps for `clk_cfg` and 13.3 ps for `scan_clk_top` (closing-3).
-- CI runs its eight steps side by side: `.ci/run` in a clean clone of `da5355a` with a bare
-  environment and an empty `HOME` exited 0 after 19.8 minutes with no other run beside it. On
-  `50e0347`, which differs from this checkout only in documents, run records and a setting of the
-  correlation target that CI does not run, it exited 0 after 71.1 minutes with
+- CI runs its nine steps side by side, the bench at 32 lanes among them: `.ci/run` in a clean
+  clone of `47902d1` with a bare environment and an empty `HOME` exited 0 after 70.2 minutes,
   its thread counts lowered to 4 in all (`CI_RTL_JOBS=1 CI_SLICE_THREADS=1 CI_TOP_THREADS=1`),
-  beside the top's sign-off run.
+  beside the top's shift sign-off. That commit differs from this checkout only in documents and
+  run records. With its eight steps of before and no other run beside it, CI took 19.8 minutes
+  (`da5355a`).
 
 Open, with the misses listed in `signoff/pending`:
 
-- The top's shift configuration has not run on the layout and RTL of this checkout. Its
-  settings changed too: it adds nothing to the banks in shift, since each macro's Liberty power
-  there (0.8 mW) is above the requirement's figure, and takes each slice at its closing-3 shift
-  power. Its last run is closing-1 (SIGNOFF OPEN on the `tool:` rows), on the RTL before
-  `6782922`. It needs about 145 minutes, with `--record`.
 - Sign-off's hold at the slice inputs in shift and capture at the top (-508.9 ps at SS,
   -258.6 ps at FF, on 4,308 and 4,312
   inputs, closing-3) is a `tool:` row: sign-off measures these ports from the ideal edge of a
   scan clock that reaches only slices. It was tried again in closing-1, closing-2 and closing-3
   with the same result. The row covers only hold in those two modes; flat timing stands in for
   it and finds no miss there.
-- `make signoff` has not run as one command: the whole takes about nine hours. On the layouts
-  of this checkout (closing-3) both slice runs, the top's func run and the own checks have run;
-  the top's shift configuration has not, so the summary line cannot yet pass. On the release's
-  layouts (closing-1) every part ran, over two sessions, and the summary read SIGNOFF SUMMARY
-  PASS; that is not a sign-off of the top.
+- `make signoff` has not run as one command: the whole takes about eight and a half hours. On
+  the layouts of this checkout (closing-3) every part ran, over two sessions, and the summary,
+  run by hand over the four runs and twelve own checks, read SIGNOFF SUMMARY PASS, since every
+  open item is listed in `signoff/pending`; that is not a sign-off of the top.
 - The flow's timing differs from sign-off's by more than 2 ps on a few of the worst 100
   endpoints, all of them outputs whose delay counts from a register at the mean clock arrival,
   in the test modes: the flow's timer times that register's clock as an early path, sign-off's
@@ -161,10 +155,10 @@ The flow repeats exactly at a fixed thread count (`PNR_THREADS`, 4 by default).
   `SIGNOFF_JOBS` = 12 jobs, so that the top's three timing audits run side by side. In
   closing-1 the slice's func run took 75 minutes at 8 jobs and the top's 139 at 12 (closing-2:
   87 and 81 minutes for the slice's two at 8 jobs beside other runs, 135 for the top's func;
-  closing-3: 74 minutes for the slice's func at 10 jobs, 146 for the top's func at 11); with the
-  two shift configurations and the own checks the whole comes to an estimated nine hours. A
-  configuration's first whole run has no row in `runs/signoff.csv` to compare with: give it
-  `SIGNOFF_FLAGS=--record` and commit the file.
+  closing-3: 74 and 59 minutes for the slice's two at 10 and 12 jobs, 146 and 120 for the top's
+  at 11 and 12); with the flow and the own checks (97 minutes) the whole comes to about eight
+  and a half hours. A configuration's first whole run has no row in `runs/signoff.csv` to
+  compare with: give it `SIGNOFF_FLAGS=--record` and commit the file.
 - `make ci` is the test command, which `.ci/run` calls: the bench, coverage and mutants of
   both levels, the bench at 32 lanes (`bench-lanes`, and `bench-lanes-cases`, which sees it fail
   on a bad package and a failing run), the slice's flow through placement, the floorplan check, equivalence of the
