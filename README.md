@@ -29,7 +29,7 @@ and a target that runs the bench at 32 lanes; none changes the design or the flo
 
 | Target | Requirement | Measured | Status | Run |
 |---|---|---|---|---|
-| Compaction lanes | 16 to 32 | 16 | met | first synthesis |
+| Compaction lanes | 16 to 32 | 16; all twelve bench runs also pass at 32 | met | first synthesis; `bench-lanes` |
 | Line rate, lowest of 8 streams | at least 99.5% of LANES/64 lines a cycle | 250.0 lines per kcycle (100%) | met | bench `workload`, closing-3 |
 | Load latency, from the `clk_core` edge at which the first R beat is transferred to the edge at which the first `ld_data` beat is transferred | at most 11 cycles | 11 | met | bench `latency`, closing-3 |
 | Setup, func, SS, 833 ps, 5% OCV | no negative slack | slice +11.1 ps; top +12.6 ps | met | closing-3 |
@@ -42,7 +42,7 @@ and a target that runs the bench at 32 lanes; none changes the design or the flo
 | Hold buffers at each level | under 10% of cell area | slice 2.76%, top 6.49%, counting the cells of both hold repairs | met | `check-cells`, closing-3 |
 | Slice outline | 1.2:1 at 46% utilization, 35,700 to 36,400 um2 | 173.3 x 207.9 um (36,026 um2) | met | closing-3 |
 | Top outline, channels and edge strips | at most 12 um, at most 189,000 um2 | 820.8 x 229.0 um (187,930 um2); channels 10.31 to 10.82 um, strips 10.26 and 10.80 um | met | `check-top-floorplan`, closing-3 |
-| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.27% on VDD, 0.28% on VSS (61.11 mW, the ROB macros' shortfall included); top 1.75% on VDD, 1.43% on VSS (285.1, each slice at its closing-3 run mW) | met | closing-3 |
+| Static IR drop, func | slice 0.5%, top 1.9% of the supply | slice 0.27% on VDD, 0.28% on VSS (61.11 mW, the ROB macros' shortfall included); top 1.75% on VDD, 1.43% on VSS (285.1 mW, each slice at its func run's 61.11 mW) | met | closing-3 |
 | Static IR drop, shift | as above | slice 0.077% on VDD, 0.058% on VSS (14.85 mW); top 0.42% on VDD, 0.33% on VSS (69.13 mW, each slice at its shift run's 14.85 mW) | met | closing-3 |
 | Cells, estimates | 24,000 a slice, 14,000 at the top | 58,407 and 21,301 after synthesis (ceilings 72,000 and 42,000) | above estimate | closing-3 |
 | No control output unknown after reset | four-state simulation | none unknown; 3,063 cycles, inputs unknown in reset and quiet for 890 cycles after each release | met | `check-xprop`, closing-3 |
