@@ -146,11 +146,36 @@ the mean, reads test-mode hold at the slice inputs 2.6 to 3.9 ps lower on the wo
 (25.09 ps against 27.74 ps at FF), and no miss. Func setup in flat timing is 3.3 ps lower, on a
 slice output (``u_slice0`` ``axi_awaddr[4]``, +5.46 ps).
 
+Whole sign-off of the layout
+----------------------------
+
+Once the two shift configurations of closing-3 had run, ``signoff run signoff/zvc_top.toml -j 12``
+(own ``--out``, not recorded) ran on this layout from a clone of ``b5dfc31`` with the change, the
+slice's func run of closing-3 standing for the slice. Electrical fails, which the slack-only run
+did not read::
+
+    FAIL  electrical   16 of 19 items passed
+          fail slew/func/SS: 2 pins over; worst mux_side13645/A 0.3518 ns (at most 0.32), u_clock_slice2.u_select/Y 0.342 ns (at most 0.32)
+
+(the same in shift and capture). The select inverters of the four slice multiplexers stand
+together at the north edge (``u_clock_slice2.u_select`` at x = 378.7, y = 220.6 um), about
+150 um from their muxes (``u_clock_slice2.u_mux`` at 445.6, 135.0). On closing-3's layout the
+INVx1 drove the mux's B2 over that wire at 51 ps (the flow's timer at SS); into the new BUFx4 it reads 342 ps at SS, and no
+repair follows the insertion. The next layout needs a repair of those nets' slew after the
+buffers go in, or the inverters placed at their muxes, before the change can be laid out.
+
+The run was stopped after 146 minutes, before the session's end, with the timing audits
+(clocks, sdc, constrained, exceptions) and the levels and goals checks not finished. Of the rest,
+every check passed but electrical, and slack was open on the ``tool:`` rows alone: placement,
+size, structure, design, grid, equiv, parasitics, corners, crossings, rtl, lvs, macros, bench,
+coverage, power, gatesim, routing, ir, mutants and drc.
+
 Decision
 --------
 
-The change removes the cause, and the next layout of the top takes it. It is not in this
-checkout's flow: the top's shift configuration of closing-3 runs on the layout that this
+The change removes the cause of the offset, but as laid out here it breaks the slew limit at
+slice 2's select, so the next layout of the top takes it together with a slew repair of the
+select nets. It is not in this checkout's flow: the top's shift configuration of closing-3 runs on the layout that this
 checkout builds, and the change needs both of the top's whole sign-offs again (about 290
 minutes), which do not fit the same session. Until then the row ``correlate-*`` lists the
 offset with this cause.

@@ -625,6 +625,17 @@ wires; the others are sign-off's.
      - 
      - 
      - Every top endpoint within 0.43 ps of the flow but ``reg_ack``; flat timing passes (``mux_inputs_2.rst``)
+   * - mux-inputs-2 (top func)
+     - top
+     - layout of mux-inputs-2
+     - whole sign-off, not recorded, stopped after 146 minutes at ``-j 12`` before the timing audits
+     - +13.9
+     - 0
+     - +8.4 ps (FF); slice inputs in the ``tool:`` row
+     - 0
+     - 0
+     - 187,930 die
+     - electrical fails: slew 342 to 352 ps at slice 2's select inverter and its new buffer (limit 320); the other finished checks pass (``mux_inputs_2.rst``)
 
 IR maps
 -------

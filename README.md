@@ -126,9 +126,10 @@ Open, with the misses listed in `signoff/pending`:
   mux-inputs-2 (`runs/mux_inputs_2.rst`) found the cause: the four slice clock multiplexers
   lack the buffers that the clock tree stage gives the other inputs of the two top multiplexers,
   so sign-off reads their output slew from slow select and scan clock edges. On a copy of the
-  layout with them buffered, every top endpoint but `reg_ack` agreed within 0.43 ps. The change
-  is not in this checkout's flow, since it needs both top sign-offs again; the next layout of
-  the top takes it (`signoff/pending`, row `correlate-*`; `runs/timing_correlation.rst`).
+  layout with them buffered, every top endpoint but `reg_ack` agreed within 0.43 ps, but a whole
+  sign-off of that layout (stopped before its timing audits) failed electrical on the slew at
+  slice 2's select inverter, 150 um from its mux (342 ps, limit 320). The change is not in this
+  checkout's flow; the next layout of the top takes it with a slew repair of the select nets (`signoff/pending`, row `correlate-*`; `runs/timing_correlation.rst`).
 - Both levels are well above their cell estimates; see the plan.
 - Three mutants that the ports cannot show are listed with the reasoning.
 
