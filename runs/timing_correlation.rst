@@ -220,5 +220,6 @@ the four slice clock multiplexers (``u_clock_sliceN.u_mux``), whose other inputs
 of their own: at ``u_clock_slice3.u_mux`` in shift at SS the flow reads an output slew of
 15.9 ps and sign-off 24.4 ps, and the BUFx12 behind it 39.4 and 42.8 ps. With those four added
 to the clock tree stage's list, on a copy of the layout, every top endpoint but ``reg_ack``
-agreed within 0.43 ps. The change is not in this checkout's flow; the next layout of the top
-takes it.
+agreed within 0.43 ps, but the new buffer at slice 2's select broke the slew limit (342 ps at SS,
+limit 320). The change is not in this checkout's flow; the next layout of the top takes it with
+a slew repair of the select nets.
